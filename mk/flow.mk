@@ -1,8 +1,10 @@
 # Partition implementation on ORFS: make slice-place, hub-cts, ci-slice-place, ...
 
 FLOW_VARIANT ?= base
-# Placement results depend on the thread count, and the recorded runs used 4.
+# Results depend on the thread count. The recorded runs used 4, except the hub from the clock
+# tree on, which used 8 (HUB_LATE_THREADS) to bring its detailed route within the session.
 FLOW_THREADS ?= 4
+HUB_LATE_THREADS ?= 8
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.

@@ -21,8 +21,9 @@ signoff-slice-build:
 	$(MAKE) --no-print-directory slice-final FLOW_VARIANT=base
 	$(MAKE) --no-print-directory slice-views FLOW_VARIANT=base
 signoff-hub-build:
-	$(MAKE) --no-print-directory hub-final FLOW_VARIANT=base
-	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=base
+	$(MAKE) --no-print-directory hub-place FLOW_VARIANT=base
+	$(MAKE) --no-print-directory hub-final FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
+	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
 
 signoff-top:
 	$(MAKE) --no-print-directory top-final TOP_VARIANT=base

@@ -166,6 +166,11 @@ dict for {sram pins} $sram_pins {
 }
 global_connect
 
+# Chains again by clock leaf, where the partition asks for it
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source $::env(FLOW_COMMON)/scan_restitch.tcl
+}
+
 # Port budgets now count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)

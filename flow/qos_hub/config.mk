@@ -46,6 +46,8 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export SCAN_CHAINS = 48
 export SCAN_PORT_EDGE = west
+# Chains again by clock leaf after the tree, which halves the hold buffers on scan links
+export SCAN_RESTITCH = 1
 
 # Clock tree, then repair against the built tree
 # Level balancing puts the gated branches at the depth of the free ones, which cuts the hold
@@ -54,7 +56,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold margin 10 ps: with the chains by clock leaf, no link inside a leaf is below 10 ps, and
+# the margin at 15 ps put buffers on 1,200 of them and on 640 more functional endpoints
+# (runs/hub_scan_reorder.rst). Flat timing reads hold inside a block a few ps worse.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
