@@ -50,6 +50,11 @@ scan-shift:
 	python3 scripts/scan_shift.py --top $(SCAN_DESIGN) --netlist $(SCAN_NETLIST) $(SCAN_LOWER) \
 	  --models $(SCAN_MODELS) $(if $(SCAN_MAP),--map $(SCAN_MAP)) --build $(CHECKS_BUILD)/scan_$(SCAN_DESIGN)
 
+# Report of the scan links that join two clock leaf nets, on a database after the tree
+.PHONY: scan-links
+scan-links:
+	SCAN_DATABASE=$(SCAN_DATABASE) openroad -no_init -exit -threads 1 scripts/report_scan_links.tcl
+
 # A small two-clock design, stitched once correctly and three times with a fault: an open
 # link in the hclk chain, a flop whose scan enable is tied low and an hclk flop on the clk chain.
 SCAN_CASE = $(CHECKS_BUILD)/scan_case
