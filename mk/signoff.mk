@@ -25,8 +25,11 @@ signoff-hub-build:
 	$(MAKE) --no-print-directory hub-final FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
 	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
 
+# The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4.
+TOP_THREADS ?= 8
 signoff-top:
-	$(MAKE) --no-print-directory top-final TOP_VARIANT=base
+	$(MAKE) --no-print-directory top-route TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
+	$(MAKE) --no-print-directory top-final TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
 	signoff run signoff/qos_top.toml --out $(BUILD)/signoff/qos_top -j $(SIGNOFF_CORES)
 
 # Targets that the command does not measure
