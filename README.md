@@ -23,8 +23,8 @@ routed at the top.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | routed, GDS | whole run: FAIL on gate-level simulation, its own mutant draw (25 of 30) and the missing record; slack, clocks, electrical, DRC, LVS, power and IR (0.77%) pass. The testbench has since been fixed (gate-level runs 96 of 96 on the slice's netlists, its mutant draw 29 of 30), but the whole run has not been repeated |
-| hub | detailed routing | not run |
+| slice | routed, GDS | whole run on the rebuilt slice: FAIL on gate-level simulation (the bist run with an armed stuck-at cell, 22 of 24) and the missing record; the other 26 checks pass, among them slack, clocks, electrical, DRC, LVS, IR and the slice's mutant draw |
+| hub | routed, GDS, chains stitched by clock leaf (runs: Hub scan chains stitched again by clock leaf) | whole run: FAIL on slack (setup -29.8 ps at SS, hold -0.5 ps at FF), electrical and clock slew, IR (1.15%), gate-level bist, its mutant draw (22 of 30) and the record; 21 checks pass, among them DRC, LVS, equivalence and routing |
 | top | routed, GDS, on interim partition views | whole run: FAIL, see `signoff/pending` |
 
 ## Targets and results
