@@ -40,14 +40,14 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
 | setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
-| setup at SS, hub | 0 ps | +17.7 ps placed, +0.1 ps at global route | runs: Routed slice and hub |
+| setup at SS, hub | 0 ps | -29.8 ps routed, func and mbist; hold -0.5 ps at FF | hub whole sign-off run on the final database (runs: Hub scan chains stitched again by clock leaf) |
 | setup at SS, top | 0 ps | +111.5 ps placed; -9.7 ps routed on interim partition views, -141.6 ps in sign-off against the hub's placed view | runs: Top placement, Top clock tree and routing |
 | hold at FF | 0 ps | slice +8.1 ps (sign-off); top +3.9 ps (flow, interim views), -246.5 ps in sign-off; hub not routed | same |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed | runs: Routed slice and hub |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub and top not measured | slice sign-off run |
+| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.15% on VDD; top not measured | slice and hub whole sign-off runs |
 | flat timing across levels | closes in every mode | not run: the hub has no final netlist yet | |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`) | same |
