@@ -2,9 +2,9 @@
 
 FLOW_VARIANT ?= base
 # Results depend on the thread count. The recorded runs used 4, except the hub from the clock
-# tree on, which used 8 (HUB_LATE_THREADS) to bring its detailed route within the session.
+# tree on, which used 8 up to the build of 2026-12-22 and 10 (HUB_LATE_THREADS) from then on.
 FLOW_THREADS ?= 4
-HUB_LATE_THREADS ?= 8
+HUB_LATE_THREADS ?= 10
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.

@@ -60,6 +60,11 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 # the margin at 15 ps put buffers on 1,200 of them and on 640 more functional endpoints
 # (runs/hub_scan_reorder.rst). Flat timing reads hold inside a block a few ps worse.
 export HOLD_SLACK_MARGIN = 10
+# Setup margin 30 ps and slew margin 20%: the routed hub read setup 30 ps worse than global
+# route on the port paths into its clock gates (-29.8 ps at SS), and 63 pins over the 320 ps
+# slew limit (worst 445.7 ps) in its whole sign-off run on the database stitched by clock leaf.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
