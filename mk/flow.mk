@@ -53,6 +53,28 @@ slice-views:
 hub-views:
 	$(call flow_views,qos_hub)
 
+# Timing ECO on a routed partition (flow/common/eco.tcl): ECO_SOURCE's final database repaired
+# and written as the fill stage of ECO_VARIANT, then that variant's final report and GDS.
+# make hub-eco ECO_VARIANT=eco, then make hub-views FLOW_VARIANT=eco.
+ECO_SOURCE ?= base
+ECO_VARIANT ?= eco
+ECO_REPAIR_DESIGN ?= 1
+partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SOURCE); \
+	target=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT); \
+	mkdir -p $$target && \
+	cp $$source/1_2_yosys.v $$source/1_2_yosys.sdc $$source/scan_chains.txt $$target/ && \
+	cp $$source/6_final.sdc $$target/5_route.sdc && cp $$source/6_final.sdc $$target/6_1_fill.sdc && \
+	$(call flow_make,$(1),$(ECO_VARIANT)) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SDC=$(abspath constraints/$(1).sdc) ECO_ODB=$$source/6_final.odb ECO_SPEF=$$source/6_final.spef \
+	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) && \
+	test -f $$target/6_1_fill.odb && \
+	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
+.PHONY: slice-eco hub-eco
+slice-eco:
+	$(call partition_eco,qos_slice)
+hub-eco:
+	$(call partition_eco,qos_hub)
+
 # Whole sign-off of a partition's final database
 .PHONY: slice-signoff hub-signoff
 slice-signoff:

@@ -56,7 +56,7 @@ top-eco:
 	cp $(foreach file,1_2_yosys.v 1_2_yosys.sdc scan_chains.txt,$(TOP_ECO_RESULTS)/$(file)) $(TOP_RESULTS)/
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	$(top_make) run RUN_SCRIPT=$(abspath flow/qos_top/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+	$(top_make) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_SDC=$(abspath constraints/qos_top.sdc) \
 	  ECO_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef)
 	test -f $(TOP_RESULTS)/6_1_fill.odb
 	$(top_make) do-6_report do-6_final.sdc do-gds

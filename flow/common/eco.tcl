@@ -1,12 +1,16 @@
-# Timing ECO on the routed top: the last setup and hold misses mended, and only the changed nets routed again
+# Timing ECO on a routed database (top or partition): the last slew, setup and hold misses
+# mended, and only the changed nets routed again. ECO_SDC names the constraints, ECO_ODB and
+# ECO_SPEF the routed database and its extraction; ECO_REPAIR_DESIGN=1 repairs slew first.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-source $::env(PRE_FINAL_REPORT_TCL)
+if {[info exists ::env(PRE_FINAL_REPORT_TCL)]} {
+  source $::env(PRE_FINAL_REPORT_TCL)
+}
 
 # The flow's extraction has one rule set, so both corners read the same SPEF.
 foreach corner $::env(CORNERS) {
@@ -27,6 +31,9 @@ foreach inst [$block getInsts] {
 
 # Repair with the routed parasitics, new nets estimated from placement
 global_route -start_incremental
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design_helper
+}
 repair_timing_helper
 
 # Unchanged cells are locked while the new ones are legalized. Left free, the placer moved 400
