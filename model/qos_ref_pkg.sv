@@ -253,17 +253,44 @@ package qos_ref_pkg;
   // The macro models read these. With fault_armed set, the macro whose
   // hierarchical name ends in fault_macro (for example
   // "u_slice0.u_bank3.u_macro") reads bit fault_bit of word fault_address as
-  // fault_value, like a stuck-at cell. Only the end of the name is matched,
-  // which reads the same in the RTL and in a partition's flattened netlist.
+  // fault_value, like a stuck-at cell. fault_reads counts the reads that took
+  // the fault, by macro, so the bench can see that exactly one macro did.
   bit    fault_armed = 0;
   string fault_macro = "";
   int    fault_address = 0;
   int    fault_bit = 0;
   bit    fault_value = 0;
+  int    fault_reads [string];
+
+  // Gate-level simulation flattens a partition and names each macro u_ and
+  // its flattened path (u_u_bank3.u_macro for u_bank3.u_macro), so the
+  // leading u_ of every level is dropped on both sides before the ends are
+  // compared.
+  function automatic string plain_path(string path);
+    string result = "";
+    string level;
+    int start = 0;
+    for (int index = 0; index <= path.len(); index++) begin
+      if (index == path.len() || path[index] == ".") begin
+        level = path.substr(start, index - 1);
+        while (level.len() > 2 && level.substr(0, 1) == "u_")
+          level = level.substr(2, level.len() - 1);
+        result = start == 0 ? level : {result, ".", level};
+        start = index + 1;
+      end
+    end
+    return result;
+  endfunction
 
   function automatic bit fault_at(string path);
-    int length = fault_macro.len();
-    return length > 0 && path.len() >= length && path.substr(path.len() - length, path.len() - 1) == fault_macro;
+    string name = plain_path(path);
+    string wanted = plain_path(fault_macro);
+    int from = name.len() - wanted.len();
+    bit found = wanted.len() > 0 && from >= 0 && name.substr(from, name.len() - 1) == wanted
+                && (from == 0 || name[from - 1] == ".");
+    if (found)
+      fault_reads[path] = fault_reads.exists(path) ? fault_reads[path] + 1 : 1;
+    return found;
   endfunction
 
 endpackage
