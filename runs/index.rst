@@ -130,5 +130,6 @@ produce that figure. The records beside this page give the cause, the fix and th
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
 snoop credit loop was shortened), *Early sign-off on the placed levels*, the project's own scan
-shift and reset checks on the netlists, and the testbench's start-up faults in the gate-level
-runs.
+shift and reset checks on the netlists, the testbench's start-up faults in the gate-level
+runs, and *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
+flattened netlist).
