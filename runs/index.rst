@@ -131,5 +131,5 @@ Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAI
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
 snoop credit loop was shortened), *Early sign-off on the placed levels*, the project's own scan
 shift and reset checks on the netlists, the testbench's start-up faults in the gate-level
-runs, and *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
-flattened netlist).
+runs, *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
+flattened netlist), and *The hub's mutant draw and five new tests*.

@@ -1750,6 +1750,7 @@ module qos_tb;
       for (int channel = 0; channel < 4; channel += 2)
         check_ageing(streaming, channel, 12);
     check_priority_lookup();
+    check_arbiter_queues();
     check_credits_home("arbiter");
   endtask
 
@@ -1987,6 +1988,7 @@ module qos_tb;
     debt_every_snoop_bucket();
     tick(20);
     ahb_check(32'h4400, 32'h4);
+    check_reservation_every_domain();
     check_credits_home("snoops");
   endtask
 
@@ -2225,6 +2227,7 @@ module qos_tb;
     int cycles;
     logic [31:0] status;
     @(negedge clk);
+    qos_ref_pkg::fault_reads.delete();
     qos_ref_pkg::fault_macro = macro;
     qos_ref_pkg::fault_address = address;
     qos_ref_pkg::fault_bit = data_bit;
@@ -2236,6 +2239,8 @@ module qos_tb;
     wait_bist(12000, cycles);
     @(negedge clk);
     qos_ref_pkg::fault_armed = 0;
+    if (qos_ref_pkg::fault_reads.size() != 1)
+      fail($sformatf("the stuck-at cell in %s was read in %0d macros", macro, qos_ref_pkg::fault_reads.size()));
     if (!mbist_fail)
       fail($sformatf("mbist_fail low with a stuck-at-%0d cell in %s", value, macro));
     ahb_check(32'h5004, 32'h3);
@@ -2564,7 +2569,310 @@ module qos_tb;
     if (value != 0)
       fail($sformatf("hub STATUS %h after rst_n", value));
     ahb_check(32'h0400, 32'h0);
+    check_memory_credit_counters();
     check_credits_home("malformed");
+  endtask
+
+  // hub queues, memory credits and snoop reservations
+
+  // The partners below lend credits from their own stock while they hold
+  // the rest back, so every credit is still counted once when they resume.
+  task automatic lend_memory_credits(int channel, int count);
+    repeat (count) begin
+      if (memory_initial[channel] > 0)
+        memory_initial[channel]--;
+      else if (memory_due[channel].size() != 0)
+        void'(memory_due[channel].pop_front());
+      memory_extra[channel]++;
+    end
+  endtask
+
+  task automatic lend_snoop_credit(int cluster);
+    if (snoop_initial[cluster] > 0)
+      snoop_initial[cluster]--;
+    else if (snoop_due[cluster].size() != 0)
+      void'(snoop_due[cluster].pop_front());
+    snoop_extra[cluster]++;
+  endtask
+
+  // Slices and link cycles of the items granted on one channel since position start
+  function automatic void channel_items(int start, int channel, ref int slices [$], ref int cycles [$]);
+    slices.delete();
+    cycles.delete();
+    for (int n = start; n < memory_order.size(); n++)
+      if (desc_channel(memory_order[n]) == channel) begin
+        slices.push_back(link_slice(memory_order[n]));
+        cycles.push_back(memory_order_cycle[n]);
+      end
+  endfunction
+
+  task automatic check_arbiter_queues();
+    check_levels_every_entry();
+    check_slice_rotation();
+    ahb_write(32'h4000 + 4 * 4, {16'd0, 8'd12, 8'd0});
+    ahb_write(32'h4000 + 4 * 5, {16'd0, 8'd0, 8'd3});
+    for (int streaming = 0; streaming < 4; streaming += 2)
+      for (int channel = 0; channel < 4; channel += 2)
+        check_ageing_repeated(streaming, channel, 12);
+  endtask
+
+  // A VOQ that holds two requests and is alone on its channel must send
+  // them in consecutive cycles when credits come one a cycle, whatever the
+  // priority of the second. Each phase gives every channel one sending
+  // slice. The queue pointers start at entry 0 after the reset, so 16 pairs
+  // put the second request in every odd entry with every priority, and
+  // after a single request 16 more pairs do the same for the even entries.
+  task automatic check_levels_every_entry();
+    int slices [$];
+    int cycles [$];
+    for (int c = 0; c < 4; c++)
+      memory_withhold[c] = 1;
+    pulse_reset(6);
+    for (int d = 0; d < domains; d++)
+      ahb_write(32'h4000 + 4 * d, 32'(d % 4));
+
+    for (int phase = 0; phase < 4; phase++)
+      for (int half = 0; half < 2; half++) begin
+        for (int pair = 0; pair < 16; pair++) begin
+          int level = (pair + pair / 4) % 4;
+          int start = memory_order.size();
+          for (int c = 0; c < 4; c++) begin
+            queue_request((c + phase) % 4, 3, c, 0);
+            queue_request((c + phase) % 4, level, c, 0);
+          end
+          wait_queues(50);
+          tick(6);
+          for (int c = 0; c < 4; c++)
+            lend_memory_credits(c, 2);
+          tick(8);
+          for (int c = 0; c < 4; c++) begin
+            channel_items(start, c, slices, cycles);
+            if (cycles.size() != 2)
+              fail($sformatf("slice %0d channel %0d entry %0d priority %0d: %0d of 2 requests on the link",
+                             (c + phase) % 4, c, (2 * pair + 1 + half) % 8, level, cycles.size()));
+            else if (cycles[1] != cycles[0] + 1)
+              fail($sformatf("slice %0d channel %0d entry %0d priority %0d: requests in link cycles %0d and %0d",
+                             (c + phase) % 4, c, (2 * pair + 1 + half) % 8, level, cycles[0], cycles[1]));
+          end
+        end
+
+        // one entry on
+        if (half == 0) begin
+          for (int c = 0; c < 4; c++)
+            queue_request((c + phase) % 4, 0, c, 0);
+          wait_queues(50);
+          tick(6);
+          for (int c = 0; c < 4; c++)
+            lend_memory_credits(c, 1);
+          tick(8);
+        end
+      end
+    for (int c = 0; c < 4; c++)
+      memory_withhold[c] = 0;
+    drain(200, "levels at every entry");
+  endtask
+
+  // Every slice holds eight requests for every channel at one priority and
+  // with ageing off, so each channel must grant the slices in strict
+  // rotation, one a cycle.
+  task automatic check_slice_rotation();
+    int slices [$];
+    int cycles [$];
+    int start;
+    for (int c = 0; c < 4; c++)
+      memory_withhold[c] = 1;
+    for (int d = 0; d < domains; d++)
+      ahb_write(32'h4000 + 4 * d, 32'h0);
+    for (int n = 0; n < 8; n++)
+      for (int s = 0; s < 4; s++)
+        for (int c = 0; c < 4; c++)
+          queue_request(s, (n + c) % domains, c, $urandom_range(3));
+    wait_queues(200);
+    tick(20);
+
+    start = memory_order.size();
+    for (int c = 0; c < 4; c++)
+      lend_memory_credits(c, 32);
+    tick(50);
+    for (int c = 0; c < 4; c++) begin
+      channel_items(start, c, slices, cycles);
+      if (slices.size() != 32)
+        fail($sformatf("rotation: channel %0d granted %0d of 32", c, slices.size()));
+      for (int n = 1; n < slices.size(); n++)
+        if (slices[n] != (slices[n - 1] + 1) % 4 || cycles[n] != cycles[n - 1] + 1) begin
+          fail($sformatf("rotation: channel %0d grant %0d to slice %0d in cycle %0d after slice %0d in cycle %0d",
+                         c, n, slices[n], cycles[n], slices[n - 1], cycles[n - 1]));
+          break;
+        end
+    end
+    for (int c = 0; c < 4; c++)
+      memory_withhold[c] = 0;
+    drain(200, "slice rotation");
+  endtask
+
+  // As check_ageing, with three starved requests on each queue, the second
+  // and third after idle gaps one cycle apart. Each must reach the link
+  // 8 + limit cycles after it was sent, however long its queue stood empty.
+  task automatic check_ageing_repeated(int first, int channel, int limit);
+    int start;
+    int found = 0;
+    for (int n = 0; n < 2; n++) begin
+      generate_domains[first + n] = 32'h20;
+      generate_channel[first + n] = channel + n;
+      generate_requests[first + n] = 1;
+    end
+    tick(40);
+    start = memory_order.size();
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int n = 0; n < 2; n++) begin
+        queue_request((first + 2 + n) % 4, 4, channel + n, 0);
+        queue_request((first + 2 + n) % 4, 4, channel + 1 - n, 0);
+      end
+      tick(limit + 24 + trial);
+    end
+    stop_traffic();
+    for (int n = start; n < memory_order.size(); n++) begin
+      if (desc_domain(memory_order[n]) != 4)
+        continue;
+      found++;
+      if (memory_order_cycle[n] - memory_order_sent[n] != 8 + limit)
+        fail($sformatf("slice %0d channel %0d: repeated aged request on the link %0d cycles after it was sent, expected %0d",
+                       memory_order[n][53:52], desc_channel(memory_order[n]), memory_order_cycle[n] - memory_order_sent[n], 8 + limit));
+    end
+    if (found != 12)
+      fail($sformatf("repeated ageing beside slices %0d and %0d: %0d of 12 starved requests granted", first, first + 1, found));
+    drain(200, "repeated ageing");
+    for (int i = 0; i < 4; i++)
+      generate_channel[i] = i;
+  endtask
+
+  // A multi-target snoop in every domain, against a single-target stream to
+  // each of its targets in two other domains. The two clusters hold their
+  // credits back until the slices' snoop queues are full, so all three heads
+  // wait in staging. The clusters then return credits in turn, never in the
+  // same cycle, so the multi-target head can only go on a credit kept for it
+  // by its reservation. It must go before the third snoop of either stream.
+  task automatic check_reservation_every_domain();
+    for (int d = 0; d < domains; d++) begin
+      int targets [2];
+      int streams [2];
+      int multi_before [2];
+      int stream_before [2];
+      int stream_ahead [2];
+      int start;
+      targets[0] = d % 4;
+      targets[1] = (d + 1) % 4;
+      streams[0] = (d + 1) % domains;
+      streams[1] = (d + 2) % domains;
+
+      for (int n = 0; n < 2; n++)
+        snoop_withhold[targets[n]] = 1;
+      tick();
+      for (int n = 0; n < 2; n++)
+        for (int k = 0; k < snoop_dut_held[targets[n]] + 8; k++)
+          queue_snoop((d + 3 + k % 2) % domains, 4'(1 << targets[n]));
+      wait_queues(300);
+      tick(20);
+
+      for (int n = 0; n < 2; n++) begin
+        multi_before[n] = snoop_count[targets[n]][d];
+        stream_before[n] = snoop_count[targets[n]][streams[n]];
+        stream_ahead[n] = -1;
+      end
+      for (int k = 0; k < 6; k++)
+        for (int n = 0; n < 2; n++)
+          queue_snoop(streams[n], 4'(1 << targets[n]));
+      queue_snoop(d, 4'((1 << targets[0]) | (1 << targets[1])));
+      wait_queues(100);
+      tick(20);
+
+      // credits in turn
+      start = cycle;
+      while ((stream_ahead[0] < 0 || stream_ahead[1] < 0) && cycle - start < 600) begin
+        if ((cycle - start) % 6 == 0)
+          lend_snoop_credit(targets[0]);
+        if ((cycle - start) % 6 == 3)
+          lend_snoop_credit(targets[1]);
+        tick();
+        for (int n = 0; n < 2; n++)
+          if (stream_ahead[n] < 0 && snoop_count[targets[n]][d] != multi_before[n])
+            stream_ahead[n] = snoop_count[targets[n]][streams[n]] - stream_before[n];
+      end
+      for (int n = 0; n < 2; n++)
+        if (stream_ahead[n] < 0 || stream_ahead[n] > 2)
+          fail($sformatf("multi-target snoop of domain %0d reached cluster %0d after %0d snoops of domain %0d, at most 2 allowed",
+                         d, targets[n], stream_ahead[n] < 0 ? snoop_count[targets[n]][streams[n]] - stream_before[n] : stream_ahead[n],
+                         streams[n]));
+      for (int n = 0; n < 2; n++)
+        snoop_withhold[targets[n]] = 0;
+      drain(400, "reservation");
+    end
+  endtask
+
+  // Memory credits of both classes on every channel. Responses wait while
+  // the memory side has given no response credit. More credits than a
+  // counter holds then arrive with nothing to send, so exactly 63 requests
+  // and 63 responses leave on each channel until credits come back.
+  task automatic check_memory_credit_counters();
+    int requests [4];
+    int responses [4];
+    for (int c = 0; c < 4; c++) begin
+      memory_withhold[c] = 1;
+      memory_response_withhold[c] = 1;
+      memory_budget[c] = 70;
+      memory_response_budget[c] = 78;
+      memory_delay[c] = 1000000;
+    end
+    pulse_reset(6);
+
+    // responses before the first response credit
+    for (int i = 0; i < 4; i++) begin
+      responses[i] = memory_response_count[i];
+      for (int n = 0; n < 8; n++)
+        queue_request(i, n % domains, i, 0, 0, 1, 1);
+    end
+    wait_queues(100);
+    tick(30);
+    for (int c = 0; c < 4; c++)
+      if (memory_response_count[c] != responses[c])
+        fail($sformatf("channel %0d sent %0d responses before its first response credit", c, memory_response_count[c] - responses[c]));
+
+    // both counters saturate
+    for (int c = 0; c < 4; c++) begin
+      memory_withhold[c] = 0;
+      memory_response_withhold[c] = 0;
+    end
+    tick(100);
+    for (int c = 0; c < 4; c++) begin
+      requests[c] = memory_count[c];
+      responses[c] = memory_response_count[c];
+    end
+    for (int i = 0; i < 4; i++)
+      for (int n = 0; n < 66; n++) begin
+        queue_request(i, n % domains, i, $urandom_range(3));
+        queue_request(i, n % domains, i, 0, 0, 1, 1);
+      end
+    wait_queues(600);
+    tick(60);
+    for (int c = 0; c < 4; c++) begin
+      if (memory_count[c] - requests[c] != 63)
+        fail($sformatf("channel %0d sent %0d requests on 70 credits, expected 63", c, memory_count[c] - requests[c]));
+      if (memory_response_count[c] - responses[c] != 63)
+        fail($sformatf("channel %0d sent %0d responses on 70 credits, expected 63", c, memory_response_count[c] - responses[c]));
+    end
+
+    // credits back at once
+    for (int c = 0; c < 4; c++) begin
+      foreach (memory_due[c][n])
+        memory_due[c][n] = cycle;
+      foreach (memory_response_due[c][n])
+        memory_response_due[c][n] = cycle;
+      memory_budget[c] = 16;
+      memory_response_budget[c] = 16;
+      memory_delay[c] = 4;
+    end
+    drain(400, "memory credit counters");
+    pulse_reset(6);
   endtask
 
   initial begin
