@@ -22,8 +22,10 @@ module fakeregfile_64x64 (
       rdata_out <= mem[raddr_in];
 `ifdef FUNCTIONAL
       if (qos_ref_pkg::fault_armed && raddr_in == qos_ref_pkg::fault_address
-          && qos_ref_pkg::fault_at($sformatf("%m")))
+          && qos_ref_pkg::fault_at($sformatf("%m"))) begin
         rdata_out[qos_ref_pkg::fault_bit] <= qos_ref_pkg::fault_value;
+        qos_ref_pkg::note_fault_read($sformatf("%m"));
+      end
 `endif
     end
   end

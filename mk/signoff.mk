@@ -25,8 +25,9 @@ signoff-hub-build:
 	$(MAKE) --no-print-directory hub-final FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
 	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
 
-# The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4.
-TOP_THREADS ?= 8
+# The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4,
+# its first build on the final views 8.
+TOP_THREADS ?= 10
 signoff-top:
 	$(MAKE) --no-print-directory top-route TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory top-final TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)

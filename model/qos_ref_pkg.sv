@@ -282,15 +282,29 @@ package qos_ref_pkg;
     return result;
   endfunction
 
+  // 1 when name ends in wanted at a level boundary
+  function automatic bit ends_at_level(string name, string wanted);
+    if (wanted.len() == 0 || name.len() < wanted.len())
+      return 0;
+    for (int index = 1; index <= wanted.len(); index++)
+      if (name[name.len() - index] != wanted[wanted.len() - index])
+        return 0;
+    return name.len() == wanted.len() || name[name.len() - wanted.len() - 1] == ".";
+  endfunction
+
   function automatic bit fault_at(string path);
-    string name = plain_path(path);
-    string wanted = plain_path(fault_macro);
-    int from = name.len() - wanted.len();
-    bit found = wanted.len() > 0 && from >= 0 && name.substr(from, name.len() - 1) == wanted
-                && (from == 0 || name[from - 1] == ".");
-    if (found)
-      fault_reads[path] = fault_reads.exists(path) ? fault_reads[path] + 1 : 1;
-    return found;
+    return ends_at_level(plain_path(path), plain_path(fault_macro));
+  endfunction
+
+  // The macro model calls this on each read that took the fault. It is kept
+  // apart from fault_at: with this side effect inside the read condition, the
+  // gate optimization of the simulator (version 5.046) stops with an internal
+  // error in the coverage build.
+  function automatic void note_fault_read(string path);
+    if (fault_reads.exists(path))
+      fault_reads[path] += 1;
+    else
+      fault_reads[path] = 1;
   endfunction
 
 endpackage
