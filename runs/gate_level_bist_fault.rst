@@ -35,9 +35,20 @@ Fix
 ---
 
 ``fault_at()`` in the reference model now drops the leading ``u_`` of every level of both
-names and compares the ends at a level boundary. It also counts, by macro, the reads that took
-the fault, and the bench's ``check_bist_fault`` fails unless exactly one macro took it, so that
-a fault that is never armed reads as such rather than as a missing ``mbist_fail``.
+names and compares the ends at a level boundary. The macro models count, by macro, the reads
+that took the fault (``note_fault_read()``), and the bench's ``check_bist_fault`` fails unless
+exactly one macro took it, so that a fault that is never armed reads as such rather than as a
+missing ``mbist_fail``.
+
+The count sat inside ``fault_at()`` at first. The slice's whole run on its final database
+(``signoff run signoff/qos_slice.toml``, build of 2026-12-22) then failed its coverage check,
+since the simulator stopped while building the RTL alone::
+
+   %Error: Internal Error: model/qos_ref_pkg.sv:288:9: ../V3Gate.cpp:968: Consumer doesn't match lhs of assign
+
+With the count in a function of its own, called by the macro model after the read condition,
+``--only coverage,gatesim`` on the slice passed coverage (3 of 3) and every gate-level run on
+the synthesized and the final netlist.
 
 After the fix, ``--only gatesim`` on the synthesized netlists passed the bist run from seeds 1
 to 3 and from all ones at both partitions (12 of 13 items each, the 13th again the final
@@ -51,4 +62,4 @@ synthesized netlist:
   failed on the read count and the registers;
 - a wrong expected result bit: ``00005008 reads 00000008, expected 00000010``, ``BENCH FAIL``.
 
-The unchanged copy passed. The final netlists are judged in the partitions' whole runs.
+The unchanged copy passed. The hub's final netlist is judged in its whole run.
