@@ -132,4 +132,5 @@ Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAI
 snoop credit loop was shortened), *Early sign-off on the placed levels*, the project's own scan
 shift and reset checks on the netlists, the testbench's start-up faults in the gate-level
 runs, *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
-flattened netlist), and *The hub's mutant draw and five new tests*.
+flattened netlist), *The hub's mutant draw and five new tests*, and *Stage test of the ECO on a routed partition*
+(stopped in detailed route on two pins without access points).
