@@ -1,0 +1,74 @@
+Hub and top on the final views
+==============================
+
+The build of 2026-12-22 took both partitions from RTL to GDS and their views (``make
+signoff-slice-build``, four threads; ``make signoff-hub-build``, four threads to placement
+and ten from the tree on), then the top from synthesis on those views (``make signoff-top``,
+ten threads). This record gives the figures of each level and of the whole sign-off runs.
+
+Slice
+-----
+
+The slice's flow is unchanged since *Routed slice and hub*, and this build repeats the earlier
+one: first detailed-route pass 9,551 markers, then 1,228, 760, 16 and 0. Its whole run
+(``signoff run signoff/qos_slice.toml --record``) passed 27 checks and failed only ``record``,
+whose pending row was still in place; the figures went into ``runs/signoff.csv``. The coverage
+check had failed in the run before, on the simulator's internal error that *The bist run's
+stuck-at cell at gate level* describes.
+
+.. image:: qos_slice_routed.png
+   :width: 300
+
+Hub
+---
+
+Three changes went into the hub after its whole run on the chains stitched by clock leaf
+(*Hub scan chains stitched again by clock leaf*), each from a miss of that run:
+
+- the static drop of 1.15% on VDD at ``u_staging.g_bank[0].u_stage.u_macro``: M5 straps at
+  1.8 um over the two staging SRAMs, which carry 277 M4-M5 and 75 M5-M6 vias over the pair
+  against 111 and 30 (counted on the two floorplans with the grid before and after);
+- setup -29.8 ps at SS on port paths into clock-gate enables, 30 ps worse than global route:
+  a setup margin of 30 ps in the repair after the tree and at global route;
+- 63 pins over the 320 ps slew limit, worst 445.7 ps: a slew margin of 20% in repair.
+
+In the flow's view, the tree's repair put in 787 hold buffers (674 before) and left setup at
++29.8 ps. Global routing added 20 hold buffers ahead of routing and 397 in its own repair, with
+no overflow, 494,359 um of wire, setup +31.4 ps and no slew miss (slack +50.4 ps against the
+320 ps limit); the design area was 8,900 um2 at 59% utilization. The detailed route took
+10,201 s (2 h 50 min) at ten threads and ended with no markers and no antenna violations:
+
+.. code-block:: text
+
+   passes 1 to 7   23,808, 4,360, 3,406, 208, 1, 1, 0 markers
+   vias            565,887
+
+The flow's final report read setup +5.5 ps and six pins over the slew limit, worst 372.2 ps.
+
+The hub's whole run (``signoff run signoff/qos_hub.toml``) passed 22 checks, among them
+slack at SS, IR, gate-level simulation, the mutant draw, DRC and LVS. Its figures:
+
+.. code-block:: text
+
+   ir_drop_pct              0.773   (1.15 before)
+   setup_slack_ns           0.003286 (func and mbist, SS)
+   hold_slack_ns           -0.000821 (FF, one of 25,882 endpoints)
+   utilisation_pct          59.4
+   cell_area_um2            8,382.9
+   wire_length_um           400,111.6
+
+The tool's lines of the misses:
+
+.. code-block:: text
+
+   fail slew/func/SS: 6 pins over; worst g_slice[0].g_channel[3].u_voq.u_queue.g_entry[5].tag[1]$_DFF_P_/SI 0.3722 ns (at most 0.32)
+   fail hold/func/FF: -0.000821 ns (at least 0), g_slice[0].g_channel[1].u_voq.u_queue.tail_slot[2]$_SDFFE_PP0P_/QN to g_slice[1].u_response.u_queue.credit$_SDFF_PP0_/SI
+   fail port_skew/func/SS/clk: 0.05574 ns (at most 0.05555), g_slice[1].g_channel[2].u_voq.levels[0]$_SDFF_PP0_/CLK at 0.3691, mean 0.3133
+   fail slew/func/TT: 70.673 ps (at most 60), g_slice[0].g_channel[2].u_voq.u_queue.g_entry[6].tag[0]$_DFF_P_/CLK; 29 of 12783 pins over
+
+The six slew pins are SI pins, gate inputs and flop outputs in the queues of slice 0,
+channel 3 (the flow's report lists them); the hold miss is on a scan link between two clock
+leaves. The nets behind them were not traced further. They stand in ``signoff/pending``.
+
+.. image:: qos_hub_routed.png
+   :width: 600
