@@ -23,8 +23,8 @@ routed at the top.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | routed, GDS | whole run on the rebuilt slice: FAIL on gate-level simulation (the bist run with an armed stuck-at cell, 22 of 24) and the missing record; the other 26 checks pass, among them slack, clocks, electrical, DRC, LVS, IR and the slice's mutant draw |
-| hub | routed, GDS, chains stitched by clock leaf (runs: Hub scan chains stitched again by clock leaf) | whole run: FAIL on slack (setup -29.8 ps at SS, hold -0.5 ps at FF), electrical and clock slew, IR (1.15%), gate-level bist, its mutant draw (22 of 30) and the record; 21 checks pass, among them DRC, LVS, equivalence and routing |
+| slice | routed, GDS (build of 2026-12-22) | whole run with `--record`: 27 checks pass, among them slack, clocks, electrical, DRC, LVS, IR, gate-level simulation, coverage and the slice's mutant draw; `record` failed only because its pending row was still in place, and its figures are now in `runs/signoff.csv` (runs: Hub and top on the final views) |
+| hub | routed, GDS, chains stitched by clock leaf, M5 straps over its SRAMs (runs: Hub and top on the final views) | whole run: FAIL on hold (-0.8 ps at FF on one scan link), slew (6 pins over 320 ps), clock slew at TT (29 pins over 60 ps) and port skew (one register 0.2 ps over), and the record; 22 checks pass, among them setup, IR (0.77%), gate-level simulation, the mutant draw (28 of 30), DRC and LVS |
 | top | routed, GDS, on interim partition views | whole run: FAIL, see `signoff/pending` |
 
 ## Targets and results
@@ -40,17 +40,17 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
 | setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
-| setup at SS, hub | 0 ps | -29.8 ps routed, func and mbist; hold -0.5 ps at FF | hub whole sign-off run on the final database (runs: Hub scan chains stitched again by clock leaf) |
+| setup at SS, hub | 0 ps | +3.3 ps routed, func and mbist; hold -0.8 ps at FF | hub whole sign-off run on the final database (runs: Hub and top on the final views) |
 | setup at SS, top | 0 ps | +111.5 ps placed; -9.7 ps routed on interim partition views, -141.6 ps in sign-off against the hub's placed view | runs: Top placement, Top clock tree and routing |
 | hold at FF | 0 ps | slice +8.1 ps (sign-off); top +3.9 ps (flow, interim views), -246.5 ps in sign-off; hub not routed | same |
-| utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed | runs: Routed slice and hub |
+| utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.15% on VDD; top not measured | slice and hub whole sign-off runs |
+| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 0.77% (1.15% before its SRAM straps); top not measured | slice and hub whole sign-off runs (runs: Hub and top on the final views) |
 | flat timing across levels | closes in every mode | not run: the hub has no final netlist yet | |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
-| mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`) | same |
+| mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
 ## Building
 
