@@ -27,6 +27,21 @@ routed at the top.
 | hub | routed, GDS, chains stitched by clock leaf, M5 straps over its SRAMs (runs: Hub and top on the final views) | whole run: FAIL on hold (-0.8 ps at FF on one scan link), slew (6 pins over 320 ps), clock slew at TT (29 pins over 60 ps) and port skew (one register 0.2 ps over), and the record; 22 checks pass, among them setup, IR (0.77%), gate-level simulation, the mutant draw (28 of 30), DRC and LVS |
 | top | routed, GDS, on interim partition views | whole run: FAIL, see `signoff/pending` |
 
+## Known weaknesses
+
+- The slice's chains are still stitched by location with a hold margin of 15 ps; the hub's were
+  stitched again by clock leaf, which cut its hold buffers (runs: Hub scan chains stitched again
+  by clock leaf).
+- The scan shift and reset checks simulate without delays (runs: the project's own scan shift
+  and reset checks).
+- The ECO stage on a routed partition (`make hub-eco`, `make slice-eco`) stopped in detailed
+  route on two pins without access points in its one test on the slice (runs: Stage test of the
+  ECO on a routed partition), so the hub's last misses were not mended by ECO.
+- Three of the hub's mutants survive and were judged unobservable by running them, not proved
+  (runs: The hub's mutant draw and five new tests).
+- The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
+  `flow/qos_hub/config.mk`, and several modules give `DOMAINS` its default each.
+
 ## Targets and results
 
 Every figure names the run that made it. All of them come from the RTL as frozen at commit
