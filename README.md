@@ -35,8 +35,9 @@ routed at the top.
 - The scan shift and reset checks simulate without delays (runs: the project's own scan shift
   and reset checks).
 - The ECO stage on a routed partition (`make hub-eco`, `make slice-eco`) stopped in detailed
-  route on two pins without access points in its one test on the slice (runs: Stage test of the
-  ECO on a routed partition), so the hub's last misses were not mended by ECO.
+  route on two pins without access points in its test on the slice, and on the hub its detailed
+  route of 66 nets ran as a whole first pass and was stopped (runs: Stage test of the ECO on a
+  routed partition), so the hub's last misses were not mended by ECO.
 - Three of the hub's mutants survive and were judged unobservable by running them, not proved
   (runs: The hub's mutant draw and five new tests).
 - The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
