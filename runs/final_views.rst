@@ -72,3 +72,21 @@ leaves. The nets behind them were not traced further. They stand in ``signoff/pe
 
 .. image:: qos_hub_routed.png
    :width: 600
+
+The project's own checks on the routed hub (``make scan-shift``, ``make reset-xcheck`` on the
+sign-off netlist, ``scripts/check_floorplan.tcl`` on the placed database)::
+
+   SCAN SHIFT PASS
+   RESET XCHECK PASS
+   pass vt: SLVT share 0.113 (4164 of 36996)
+   pass utilization: 0.502 of the free core
+   pass pins: 723 pins on their sides
+   FAIL macros: u_staging.g_bank\[0\].u_stage.u_macro has its pins on the west, toward the nearer core edge
+   pass macros: u_staging.g_bank\[1\].u_stage.u_macro pins face east, toward the logic
+   pass scan: 48 chains traced, longest 267 flops at this level
+   CHECK FLOORPLAN FAIL (1)
+
+The floorplan check wants each SRAM's pins toward the larger room. Stage 0 faces the 12 um
+strip of home-link and register logic west of the pair, as the hub's macro placement intends,
+so the check fails on it. The placement was not changed and the check was not relaxed; the
+miss stands here and in the closing figures.
