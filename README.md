@@ -38,6 +38,8 @@ routed at the top.
   route on two pins without access points in its test on the slice, and on the hub its detailed
   route of 66 nets ran as a whole first pass and was stopped (runs: Stage test of the ECO on a
   routed partition), so the hub's last misses were not mended by ECO.
+- The project's floorplan check fails on the hub: staging SRAM 0 has its pins toward the 12 um
+  strip of logic at the west edge, the nearer core edge (runs: Hub and top on the final views).
 - Three of the hub's mutants survive and were judged unobservable by running them, not proved
   (runs: The hub's mutant draw and five new tests).
 - The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
