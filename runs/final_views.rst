@@ -90,3 +90,39 @@ The floorplan check wants each SRAM's pins toward the larger room. Stage 0 faces
 strip of home-link and register logic west of the pair, as the hub's macro placement intends,
 so the check fails on it. The placement was not changed and the check was not relaxed; the
 miss stands here and in the closing figures.
+
+Top
+---
+
+The top was built from synthesis on the final views of both partitions, at ten threads,
+starting at 20:57 and reaching GDS at 21:58. Its detailed route went 3,935, 450, 206 and 0
+markers, with no antenna violations; design area 61,268 um2 (85% of the core, the partitions
+included). The flow's final report read setup -60.8 ps (31 endpoints) and 347 hold misses in
+its several-corner view.
+
+The top's whole run (``signoff run signoff/qos_top.toml``) on this database; the tool's lines
+of its misses:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.059298 ns (at least 0), cluster3_req_data[62] to u_slice3/cluster_req_data[62]; 31 of 4090 endpoints miss, by 0.7375 ns in all
+   fail hold/func/SS: -0.021732 ns (at least 0), u_slice2/hub_req_valid to g_link[2].u_request/stage[64]$_SDFF_PP0_/D; 22 of 4086 endpoints miss
+   fail hold/func/FF: -0.040586 ns (at least 0), u_slice2/hub_req_valid to g_link[2].u_request/stage[64]$_SDFF_PP0_/D; 374 of 4086 endpoints miss, by 7.054 ns in all
+   fail slew/func/SS: 5 pins over; worst delaybuf_6_clk/A 0.4172 ns (at most 0.32), clkbuf_0_clk/A 0.3719 ns (at most 0.32)
+   fail drop/VDD: 18.113 % (at most 2), 127 mV at clkdelay_cts03073 (191.646, 195.75)
+   fail drop/VSS: 3.5176 % (at most 2), 24.6 mV at clkbuf_0_clk_regs (184.248, 138.78)
+
+LVS, the macros check (the partitions' LEF and GDS against the top's) and power now pass, so
+their pending rows were removed. The hold misses run from the slices' outputs into the first
+register of the stations toward the hub. At FF (func/FF/hold.rpt), the slice's clock pin is
+reached at 232 ps and ``hub_req_valid`` changes 210 ps later, at 456 ps, while the station's
+register is clocked at 480 ps, behind seven delay buffers at the root of the top's register
+tree; one step, through ``delaybuf_6_clk`` behind a long wire, takes 177 ps (the same pin
+breaks the slew limit). The capture therefore comes after the launch by more than the path. The drop of 18% sits on the clock's delay
+buffers where ``clk`` enters at the north edge; its cause was not traced in this build.
+
+The project's own checks on the routed top: ``SCAN SHIFT PASS`` (136 chains, longest 181
+flops), ``RESET XCHECK PASS`` on the three sign-off netlists, and ``CHECK FLOORPLAN PASS``
+(routing up to M7, slices within M5 and the hub within M6, no SLVT cell at the top, 1,278
+pins on their sides, the partitions' pins on the specified sides, nothing in the keep-out,
+widest channel 11.08 um).
