@@ -126,6 +126,33 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0
      - not read
      - Top clock tree and routing with the partitions as hardened blocks
+   * - slice, build of 2026-12-22
+     - final (GDS)
+     - +49.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 4,814 (sign-off)
+     - Hub and top on the final views
+   * - hub, SRAM straps and repair margins
+     - final (GDS)
+     - +3.3 (sign-off)
+     - 0
+     - -0.8 (sign-off, FF)
+     - 0
+     - 0
+     - 8,383 (sign-off)
+     - Hub and top on the final views
+   * - top, final views
+     - final (GDS)
+     - -59.3 (sign-off)
+     - -737.5
+     - -40.6 (sign-off, FF)
+     - 0
+     - not read
+     - not read
+     - Hub and top on the final views
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
