@@ -10,7 +10,7 @@ partition and 18 SRAM macros, with scan and memory BIST.
 
 ![Top layout: four slices along the south edge, the hub above them with its two staging SRAMs at the west end, the top's logic west of the hub and in the strip above the slices, and the keep-out at the north-east corner](runs/qos_top_layout.png)
 
-The picture is the routed top (die 370.2 x 198.2 um) drawn by `flow/qos_top/image.py`; grey marks
+The picture is the routed top of the build of 2026-12-22 on the final partition views (die 370.2 x 198.2 um), drawn by `flow/qos_top/image.py` (`make top-image`); grey marks
 are the top's own cells and red its clock buffers.
 
 The design is **not signed off**. The open items are listed below and in `signoff/pending`.
@@ -25,7 +25,7 @@ routed at the top.
 |---|---|---|
 | slice | routed, GDS (build of 2026-12-22) | whole run with `--record`: 27 checks pass, among them slack, clocks, electrical, DRC, LVS, IR, gate-level simulation, coverage and the slice's mutant draw; `record` failed only because its pending row was still in place, and its figures are now in `runs/signoff.csv` (runs: Hub and top on the final views) |
 | hub | routed, GDS, chains stitched by clock leaf, M5 straps over its SRAMs (runs: Hub and top on the final views) | whole run: FAIL on hold (-0.8 ps at FF on one scan link), slew (6 pins over 320 ps), clock slew at TT (29 pins over 60 ps) and port skew (one register 0.2 ps over), and the record; 22 checks pass, among them setup, IR (0.77%), gate-level simulation, the mutant draw (28 of 30), DRC and LVS |
-| top | routed, GDS, on interim partition views | whole run: FAIL, see `signoff/pending` |
+| top | routed, GDS, on the final views of both partitions (runs: Hub and top on the final views) | whole run: FAIL on setup (-59.3 ps at SS, 31 endpoints), hold (-40.6 ps at FF, 374 endpoints from the slices into the stations), slew (5 pins), IR (18.1% at the clock's entry), the partitions' misses and the record; LVS, macros, power, clocks, gate-level simulation and coverage among the checks that pass |
 
 ## Known weaknesses
 
@@ -59,13 +59,13 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
 | setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
 | setup at SS, hub | 0 ps | +3.3 ps routed, func and mbist; hold -0.8 ps at FF | hub whole sign-off run on the final database (runs: Hub and top on the final views) |
-| setup at SS, top | 0 ps | +111.5 ps placed; -9.7 ps routed on interim partition views, -141.6 ps in sign-off against the hub's placed view | runs: Top placement, Top clock tree and routing |
-| hold at FF | 0 ps | slice +8.1 ps (sign-off); top +3.9 ps (flow, interim views), -246.5 ps in sign-off; hub not routed | same |
+| setup at SS, top | 0 ps | +111.5 ps placed; -59.3 ps in sign-off, routed on the final views | runs: Top placement; Hub and top on the final views |
+| hold at FF | 0 ps | slice +8.1 ps, hub -0.8 ps, top -40.6 ps (each level's sign-off run) | runs: Hub and top on the final views |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 0.77% (1.15% before its SRAM straps); top not measured | slice and hub whole sign-off runs (runs: Hub and top on the final views) |
+| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 0.77% (1.15% before its SRAM straps); top 18.1% on VDD at the clock's entry | slice and hub whole sign-off runs (runs: Hub and top on the final views) |
 | flat timing across levels | closes in every mode | not run: the hub has no final netlist yet | |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
