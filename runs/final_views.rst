@@ -12,7 +12,9 @@ Slice
 The slice's flow is unchanged since *Routed slice and hub*, and this build repeats the earlier
 one: first detailed-route pass 9,551 markers, then 1,228, 760, 16 and 0. Its whole run
 (``signoff run signoff/qos_slice.toml --record``) passed 27 checks and failed only ``record``,
-whose pending row was still in place; the figures went into ``runs/signoff.csv``. The coverage
+whose pending row was still in place; the figures went into ``runs/signoff.csv``. With the row
+removed, the next whole run gave ``SIGNOFF PASS qos_slice: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, goals, faults``. The coverage
 check had failed in the run before, on the simulator's internal error that *The bist run's
 stuck-at cell at gate level* describes.
 
@@ -126,3 +128,27 @@ flops), ``RESET XCHECK PASS`` on the three sign-off netlists, and ``CHECK FLOORP
 (routing up to M7, slices within M5 and the hub within M6, no SLVT cell at the top, 1,278
 pins on their sides, the partitions' pins on the specified sides, nothing in the keep-out,
 widest channel 11.08 um).
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl`` in sta: the three sign-off netlists, the
+top's SPEF and each partition's SPEF read by instance, the four slices from one SPEF, the
+top's SDC in each mode) on the sign-off runs above. Its lines:
+
+.. code-block:: text
+
+   flat func/SS: setup -63.2 ps, hold -34.0 ps
+   flat func/FF: setup 136.0 ps, hold -48.5 ps
+   flat shift/SS: setup 7312.0 ps, hold -34.0 ps
+   flat shift/FF: setup 7514.4 ps, hold -48.5 ps
+   flat mbist/SS: setup -63.2 ps, hold -34.0 ps
+   flat mbist/FF: setup 136.0 ps, hold -48.5 ps
+   FLAT TIMING FAIL: func/SS, func/FF, shift/SS, shift/FF, mbist/SS, mbist/FF
+
+The worst hold path is the one the top's own run names, from a slice's ``egress_valid``
+register (``u_slice2/egress_valid``) into the station register ``g_link[2].u_request/stage[64]``,
+8 ps worse flat than against the slice's timing view (-40.6 ps). The worst setup path at SS
+runs from the ``scan_in[52]`` port into a register of ``u_slice2``
+(``g_domain[3].u_snoop_bucket.tokens[17]``); the top's own run reads -59.3 ps on
+``cluster3_req_data[62]`` instead. Neither was traced further in this build.

@@ -23,7 +23,7 @@ routed at the top.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | routed, GDS (build of 2026-12-22) | whole run with `--record`: 27 checks pass, among them slack, clocks, electrical, DRC, LVS, IR, gate-level simulation, coverage and the slice's mutant draw; `record` failed only because its pending row was still in place, and its figures are now in `runs/signoff.csv` (runs: Hub and top on the final views) |
+| slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
 | hub | routed, GDS, chains stitched by clock leaf, M5 straps over its SRAMs (runs: Hub and top on the final views) | whole run: FAIL on hold (-0.8 ps at FF on one scan link), slew (6 pins over 320 ps), clock slew at TT (29 pins over 60 ps) and port skew (one register 0.2 ps over), and the record; 22 checks pass, among them setup, IR (0.77%), gate-level simulation, the mutant draw (28 of 30), DRC and LVS |
 | top | routed, GDS, on the final views of both partitions (runs: Hub and top on the final views) | whole run: FAIL on setup (-59.3 ps at SS, 31 endpoints), hold (-40.6 ps at FF, 374 endpoints from the slices into the stations), slew (5 pins), IR (18.1% at the clock's entry), the partitions' misses and the record; LVS, macros, power, clocks, gate-level simulation and coverage among the checks that pass |
 
@@ -66,7 +66,7 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
 | static IR drop | 1% per partition, 2% top | slice 0.77%; hub 0.77% (1.15% before its SRAM straps); top 18.1% on VDD at the clock's entry | slice and hub whole sign-off runs (runs: Hub and top on the final views) |
-| flat timing across levels | closes in every mode | not run: the hub has no final netlist yet | |
+| flat timing across levels | closes in every mode | fails in every mode: setup -63.2 ps at SS (func, mbist), hold -34.0 ps at SS and -48.5 ps at FF (every mode) | `make flat-timing` on the sign-off runs of the build of 2026-12-22 (runs: Hub and top on the final views) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
