@@ -2,6 +2,12 @@
 # register tree, port budgets against the built tree, then setup and hold repair
 
 set block [ord::get_db_block]
+
+# Wide clock leaves, where the partition sets a span
+if {[info exists ::env(CTS_LEAF_SPAN)] && $::env(CTS_LEAF_SPAN) ne ""} {
+  source $::env(FLOW_COMMON)/split_leaves.tcl
+}
+
 set ungated_flops {}
 
 # Each SRAM clock pin joins the leaf net of the nearest scan flop on an ungated branch.

@@ -4,9 +4,14 @@
 # With no adjustment the router loaded M2 to half of its tracks and left M5 at a tenth, and
 # detailed routing of the hub spent 45 minutes in its first pass on 16,000 markers. Pin
 # access takes much of M2 and M3, so we count them at half and two thirds.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.1
+# A design may set its own, as GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 ...
+set adjustments [list M2 0.5 M3 0.3 M4-$::env(MAX_ROUTING_LAYER) 0.1]
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && $::env(GRT_LAYER_ADJUSTMENTS) ne ""} {
+  set adjustments $::env(GRT_LAYER_ADJUSTMENTS)
+}
+foreach {layers adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Hold mending
 # repair_timing stops on a few paths (RSZ-0064), here the scan inputs, whose first flops sit

@@ -53,6 +53,12 @@ export SCAN_RESTITCH = 1
 # Level balancing puts the gated branches at the depth of the free ones, which cuts the hold
 # buffers between them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The builder's H-trees under the VOQ entries' clock gates left leaves up to 110 um wide, and
+# 29 clock pins over the 60 ps slew limit at TT (70.7 ps) in the hub's whole sign-off run.
+# Cluster size and diameter did not change those leaves, so they are split after the tree
+# (flow/common/split_leaves.tcl). On the placed hub of that build this took the estimated
+# worst clock slew at TT from 66.5 to 24.4 ps, with 379 clones.
+export CTS_LEAF_SPAN = 40
 export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
@@ -69,3 +75,8 @@ export SLEW_MARGIN = 20
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export MAX_ROUTING_LAYER = M6
+# The hub's detailed route took 2 h 43 min on 23,808 markers in its first pass, most of them
+# end-of-line keep-outs, rechecks and shorts on M2 and spacing on M3 and M4, while global route
+# had loaded M2 to 58%, M3 to 41%, M4 to 50% and left M5 at 9% (build of 2026-12-22). M2 and
+# M3 count at 0.65 and 0.45 here, which moves their demand up to M4, M5 and M6.
+export GRT_LAYER_ADJUSTMENTS = M2 0.65 M3 0.45 M4 0.15 M5 0.1 M6 0.1

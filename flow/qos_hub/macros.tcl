@@ -1,5 +1,7 @@
-# qos_hub staging SRAMs at the west end, back to back: stage 0 faces the home link logic
-# to its west, stage 1 faces the dispatch logic to its east
+# qos_hub staging SRAMs at the west end, both with their pins to the east. Stage 0 faces a
+# channel that holds its BIST collar and the write path from the home link; stage 1 faces the
+# dispatch logic. Placed back to back, stage 0 faced the 12 um west strip and its read data
+# had to route round the pair (the floorplan check's miss at the hub).
 
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -26,5 +28,8 @@ set west [expr {$site_width * round(([$core xMin] / $unit + 12.0) / $site_width)
 set middle [expr {([$core yMin] + [$core yMax]) / 2 / $unit}]
 set bottom [expr {$row_height * round(($middle - $height / 2) / $row_height)}]
 
-place_macro -macro_name [lindex $stages 0 0] -location [list $west $bottom] -orientation R0
-place_macro -macro_name [lindex $stages 1 0] -location [list [expr {$west + $width}] $bottom] -orientation MY
+# The channel between the pair: 240 sites, about 13 um, for some 140 pins of stage 0 and its
+# collar
+set channel [expr {240 * $site_width}]
+place_macro -macro_name [lindex $stages 0 0] -location [list $west $bottom] -orientation MY
+place_macro -macro_name [lindex $stages 1 0] -location [list [expr {$west + $width + $channel}] $bottom] -orientation MY
