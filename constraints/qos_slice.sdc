@@ -115,10 +115,20 @@ if {$mode eq "shift"} {
   set_input_delay {*}$clk_reference -max 450 $reset_input
   set_input_delay {*}$clk_reference -min 0 $reset_input
 
-  # Scan pins
-  # The scan inputs still reach the SI pins with scan enable low, so they keep the top's budget here.
+  # Scan pins, the top's budgets plus 30 ps of top wire
+  # The budgets serve the implementation flow, where scan_en is free and the SI pins take
+  # scan data, so hold repair covers the chains' first and last links.
   set_input_delay {*}$clk_reference -max 530 $scan_inputs
   set_input_delay {*}$clk_reference -min 0 $scan_inputs
   set_output_delay {*}$clk_reference -max 530 $scan_outputs
   set_output_delay {*}$clk_reference -min 0 $scan_outputs
+
+  # Scan data in func and mbist, false at every level, while shift keeps the budgets
+  # The timing views for the top keep these arcs, since the top reads the same views in shift.
+  if {!$scan_free && ![info exists ::timing_model_views]} {
+    # With scan_en low every flop takes D, so no register depends on a scan input (make scan-port-proof).
+    set_false_path -from [get_ports {scan_in[*]}]
+    # The SoC samples scan_out only while shifting (Fiddlehead-QoS interface, AHB-Lite and scan).
+    set_false_path -to $scan_outputs
+  }
 }

@@ -151,7 +151,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$clk_reference -min 0 $bist_outputs
 
   # Scan pins
-  # The scan inputs still reach the SI pins with scan enable low, so they keep a budget here.
+  # The budgets serve the implementation flow, where scan_en is free and the SI pins take
+  # scan data, so hold repair covers the chains' first and last links.
   set_input_delay {*}$clk_reference -max 500 $scan_clk_inputs
   set_input_delay {*}$clk_reference -min 0 $scan_clk_inputs
   set_output_delay {*}$clk_reference -max 500 $scan_clk_outputs
@@ -162,6 +163,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$hclk_reference -min 0 $scan_hclk_output
   set_input_delay {*}$clk_reference -max 500 $test_inputs
   set_input_delay {*}$clk_reference -min 0 $test_inputs
+
+  # Scan data in func and mbist, false at every level, while shift keeps the budgets
+  if {!$scan_free} {
+    # With scan_en low every flop takes D, so no register depends on a scan input (make scan-port-proof).
+    set_false_path -from [concat $scan_clk_inputs $scan_hclk_input]
+    # The SoC samples scan_out only while shifting (Fiddlehead-QoS interface, AHB-Lite and scan).
+    set_false_path -to [concat $scan_clk_outputs $scan_hclk_output]
+  }
 }
 
 # Crossings between clk and hclk

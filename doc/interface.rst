@@ -88,6 +88,8 @@ Port               Width Dir In reset
 ================== ===== === ========
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation and in BIST.
+The scan inputs are then ignored and the scan outputs carry no defined value, so
+the SoC samples ``scan_out`` only while shifting.
 ``test_mode`` holds every functional reset inactive. The chains map to the
 ports as follows: ``scan_in[20*i +: 20]`` for slice *i*, ``scan_in[127:80]``
 for the hub's 48 chains, ``scan_in[134:128]`` for the top's ``clk`` flops and

@@ -1,4 +1,4 @@
-# Four-state reset check and scan shift simulation
+# Four-state reset check, scan shift simulation and the scan port proof
 
 CHECKS_BUILD ?= $(BUILD)/checks
 
@@ -9,7 +9,7 @@ RESET_MODELS ?= macros/*.v
 RESET_SOURCES = $(if $(RESET_NETLIST),$(RESET_NETLIST),rtl/*.v)
 RESET_RUN = $(CHECKS_BUILD)/reset_$(RESET_DESIGN)$(if $(RESET_NETLIST),_netlist,_rtl)
 
-.PHONY: reset-xcheck reset-xcheck-case scan-shift scan-shift-case
+.PHONY: reset-xcheck reset-xcheck-case scan-shift scan-shift-case scan-port-proof scan-port-proof-case
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --top $(RESET_DESIGN) --sources $(RESET_SOURCES) \
@@ -78,3 +78,32 @@ scan-shift-case: $(SCAN_CASE)/synth.v
 	  if [ $$fault != none ] && { [ $$status -eq 0 ] || ! grep -q "^SCAN SHIFT FAIL" $(SCAN_CASE)/run_$$fault.log; }; then \
 	    echo "scan-shift-case: the $$fault fault was not found"; exit 1; fi; \
 	done; echo "scan-shift-case: good chains pass, every fault rejected"
+
+# Scan ports in func and mbist: with scan_en and test_mode tied low, no register or output of a
+# level depends on a scan input. The constraints' false paths from scan_in rest on this proof.
+# The top is proven flat, through the partitions' sign-off netlists.
+PROOF_DESIGN ?= qos_top
+PROOF_NETLISTS ?= $(BUILD)/signoff/$(PROOF_DESIGN)/layout/final.v \
+  $(if $(filter qos_top,$(PROOF_DESIGN)),$(BUILD)/signoff/qos_slice/layout/final.v $(BUILD)/signoff/qos_hub/layout/final.v)
+PROOF_TIES ?= scan_en=0 test_mode=0
+PROOF_RUN = $(CHECKS_BUILD)/scan_port_$(PROOF_DESIGN)
+
+scan-port-proof:
+	mkdir -p $(PROOF_RUN)
+	PROOF_TOP=$(PROOF_DESIGN) PROOF_NETLISTS="$(PROOF_NETLISTS)" PROOF_TIES="$(PROOF_TIES)" PROOF_BUILD=$(PROOF_RUN) \
+	  yosys -q -l $(PROOF_RUN)/yosys.log -c scripts/scan_port_proof.tcl
+
+# The proof must hold on a small stitched case, and reject it with scan_en free or high and
+# once a scan input also reaches functional data.
+PROOF_CASE = $(CHECKS_BUILD)/scan_port_case
+scan-port-proof-case:
+	@mkdir -p $(PROOF_CASE); for run in tied:scan_port_case:0 free:scan_port_case: high:scan_port_case:1 leak:scan_port_leak:0; do \
+	  name=$${run%%:*}; rest=$${run#*:}; top=$${rest%%:*}; scan_en=$${rest#*:}; \
+	  PROOF_TOP=$$top PROOF_NETLISTS=tests/cases/scan_port_case.v PROOF_TIES="test_mode=0$${scan_en:+ scan_en=$$scan_en}" \
+	    PROOF_BUILD=$(PROOF_CASE)/$$name yosys -q -c scripts/scan_port_proof.tcl > $(PROOF_CASE)/$$name.log 2>&1; \
+	  status=$$?; echo "== $$name"; cat $(PROOF_CASE)/$$name.log; \
+	  if [ $$name = tied ] && { [ $$status -ne 0 ] || ! grep -q "^SCAN PORT PROOF PASS" $(PROOF_CASE)/$$name.log; }; then \
+	    echo "scan-port-proof-case: the tied case was not proven"; exit 1; fi; \
+	  if [ $$name != tied ] && { [ $$status -eq 0 ] || ! grep -q "^SCAN PORT PROOF FAIL" $(PROOF_CASE)/$$name.log; }; then \
+	    echo "scan-port-proof-case: the $$name case was not rejected"; exit 1; fi; \
+	done; echo "scan-port-proof-case: tied case proven; scan_en free, scan_en high and the leak rejected"

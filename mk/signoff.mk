@@ -50,6 +50,9 @@ signoff-checks:
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_DATABASE=$(TOP_FINAL)/6_final.odb CHECK_SETTINGS=flow/qos_top/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory scan-port-proof
+	$(MAKE) --no-print-directory scan-port-proof PROOF_DESIGN=qos_slice
+	$(MAKE) --no-print-directory scan-port-proof PROOF_DESIGN=qos_hub
 	$(MAKE) --no-print-directory flat-timing
 
 # Hand-off views of every level, gathered from the flow and the sign-off runs

@@ -78,6 +78,14 @@ read_sdc [require constraints/qos_top.sdc]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "flat $mode/$corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+foreach {check side} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path ne ""} {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    puts "flat $mode/$corner: worst $check from $from to $to"
+  }
+}
 if {$setup < 0 || $hold < 0} {
   report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout}
   exit 1

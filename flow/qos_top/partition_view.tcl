@@ -27,14 +27,11 @@ foreach file [glob $library/fakeregfile_*.lib] {
   read_liberty $file
 }
 
-# The driving cell would enter every arc of the model, clock included, so it is
-# dropped here and the top's own SDC adds it once at the top ports.
-rename set_driving_cell set_driving_cell_skipped
-proc set_driving_cell {args} {}
+# For a timing model the partition's SDC leaves out the driving cell, which would enter every
+# arc, clock included, and keeps the scan port arcs, which the top times in shift.
+set ::timing_model_views 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $root/constraints/$design.sdc
-rename set_driving_cell {}
-rename set_driving_cell_skipped set_driving_cell
 
 source $root/flow/common/set_rc.tcl
 estimate_parasitics -placement
