@@ -15,7 +15,8 @@ Clocks and resets
 
 The block needs the two asynchronous clocks of the specification's table under
 *Clocks and modes*: ``clk`` for everything but the register port, and ``hclk``
-for the AHB-Lite slave. ``clk`` enters on the north edge at the centre line.
+for the AHB-Lite slave. ``clk`` enters on the north edge, above the gap
+between the top's west logic and the hub (2.5 um west of the hub's edge).
 In scan shift both clock ports run at 100 MHz.
 
 Each reset is asserted asynchronously and released synchronously to its own

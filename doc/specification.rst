@@ -352,12 +352,21 @@ sign-off derates by 10%, so every SRAM figure here is an estimate. The release
 read carries the collar mux, the derated access of about 240 ps and the bank
 mux in one cycle.
 
-The clock enters on the north edge at the die's centre line and is distributed
-by a balanced tree to the partition clock pins and to the top's registers, whose
-branches are delayed to match the partitions' own insertion. Port budgets count
-from the mean clock arrival at each level, so the registers on port paths must
-stay within 55 ps of that mean (5% of the period), and the stations must line
-up with the flops on either side in flat timing.
+The clock enters on the north edge above the gap between the top's west logic
+and the hub. No route crosses the hub, so the top's clock trunk is a chain of
+buffers at most 95 um apart that goes round it. One run goes east along the
+strip north of the hub to the hub's clock pin. The other goes down the gap and
+east along the station strip, with a tap at each slice's clock pin. Each tap
+drives its slice and, through a buffer of its own, the tree of the stations
+beside it, and a tap in the gap drives the configuration, BIST and home-link
+registers. Every branch is then padded with delay buffers until the partitions'
+flops and the top's register groups arrive together at both the slow and the
+fast corner. Because the trunk is made of cells with short wires, its delay
+scales between corners as the partitions' own insertion does.
+
+Port budgets count from the mean clock arrival at each level, so the registers
+on port paths must stay within 55 ps of that mean (5% of the period), and the
+stations must line up with the flops on either side in flat timing.
 
 
 Pipelines and loops
@@ -508,7 +517,7 @@ Pins
 Edge  Ports                                                                   Pins
 ===== ======================================================================= ============================
 south four cluster links, below their slices                                  4 x 138 = 552
-north four memory channels above the hub, and ``clk`` at the centre line      4 x 67 + 1 = 269
+north four memory channels above the hub, and ``clk`` west of the hub          4 x 67 + 1 = 269
 west  home-agent link, AHB-Lite, scan, BIST, ``rst_n``, ``hclk``, ``hresetn`` 71 + 106 + 274 + 3 + 3 = 457
 ===== ======================================================================= ============================
 

@@ -259,8 +259,9 @@ foreach bterm [$block getBTerms] {
 }
 if {$level eq "top"} {
   set clock [[$block findBTerm clk] getBBox]
-  set offset [expr {abs(([$clock xMin] + [$clock xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0) / $dbu}]
-  if {$offset > 1.0} { lappend wrong "clk is [format %.2f $offset] um off the centre line" }
+  set hub [[$block findInst u_hub] getBBox]
+  set offset [expr {([$hub xMin] - ([$clock xMin] + [$clock xMax]) / 2.0) / $dbu}]
+  if {$offset < 0 || $offset > 6.0} { lappend wrong "clk is [format %.2f $offset] um west of the hub, not in the gap beside it" }
 }
 if {[llength $wrong]} {
   fail "pins: [llength $wrong] misplaced, first [lrange $wrong 0 4]"

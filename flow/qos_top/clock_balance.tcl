@@ -1,11 +1,10 @@
-# Clock balance of the partitions and the top registers, at both corners
+# Clock balance of the partitions and the top's register groups, at both corners
 
-# The top's register branch is a chain of delay buffers with short wires, while the partition
-# branches carry 100 to 150 um of wire and the partitions' own trees drive long leaf wires. Wire
-# delay is the same at both corners, so the register branch speeds up more from slow to fast.
-# Each balance step therefore reads both corners (slow as the late arrival and fast as the early
-# one in the flow's two-corner session) and takes the buffer count whose larger weighted gap is
-# the smallest.
+# The partitions' insertion is mostly cells, and so is the trunk (flow/qos_top/clock_trunk.tcl),
+# but the step of one delay buffer still differs between the corners. Each balance step therefore
+# reads both corners (slow as the late arrival and fast as the early one in the flow's two-corner
+# session) and takes the buffer count whose larger weighted gap is the smallest. The top's
+# registers come in groups, one under each tap of the trunk, and each group is padded at its tap.
 
 # The SDC's derates also act on the partitions' arcs, which carry their insertion.
 set ::late_derate 1.05
@@ -74,37 +73,49 @@ proc partition_arrival {name insertion corner} {
   return [expr {[corner_arrival [get_pins $name/clk] $corner] + [dict get $insertion $corner]}]
 }
 
-# Inputs of the clk port net whose branch leads only to top registers
-proc leads_to_partition {net depth} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      return 1
+# Register groups: the clock pins under each tap buffer of the trunk
+proc tap_of {pin} {
+  set net [[lindex [sta::sta_to_db_pin $pin] 0] getNet]
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
     }
-    if {$depth < 12 && ![$master isSequential]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
-            && [leads_to_partition [$output getNet] [expr {$depth + 1}]]} {
-          return 1
-        }
-      }
+    set inst [$driver getInst]
+    if {[string match clktap_* [$inst getName]]} {
+      return [$inst getName]
     }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
   }
-  return 0
+  return ""
 }
 
-proc register_roots {} {
-  set roots {}
-  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set output [[$iterm getInst] findITerm Y]
-    if {$output eq "NULL" || ![leads_to_partition [$output getNet] 0]} {
-      lappend roots $iterm
+proc register_groups {} {
+  set groups {}
+  foreach pin [top_clock_pins] {
+    set tap [tap_of $pin]
+    if {$tap eq ""} {
+      utl::error FLW 209 "[get_full_name $pin] is under no tap of the clock trunk"
     }
+    dict lappend groups $tap $pin
   }
-  return $roots
+  return $groups
+}
+
+# Delay buffers in front of a tap
+proc tap_chain {tap} {
+  set chain {}
+  set driver [[[[ord::get_db_block] findInst $tap] findITerm A] getNet]
+  set driver [$driver getFirstOutput]
+  while {$driver ne "NULL" && [string match clkdelay* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $chain
 }
 
 # Parasitics and routing
@@ -191,27 +202,6 @@ proc lowest_count {removable} {
   return [expr {-$removable}]
 }
 
-# Length of the delay chain between the clk port and the register tree
-proc register_padding {} {
-  set padding 0
-  if {[llength [register_roots]] != 1} {
-    return 0
-  }
-  set cell [[lindex [register_roots] 0] getInst]
-  while {[string match *delay* [$cell getName]]} {
-    incr padding
-    set loads [[[$cell findITerm Y] getNet] getITerms]
-    if {[llength $loads] != 2} break
-    foreach load $loads {
-      if {[$load getInst] ne $cell} {
-        set next [$load getInst]
-      }
-    }
-    set cell $next
-  }
-  return $padding
-}
-
 # Delay buffers in front of a partition pin beyond the pin buffer itself
 proc pin_chain {name} {
   set chain {}
@@ -229,22 +219,24 @@ proc balance_report {partitions registers} {
       utl::info FLW 203 [format "%s %s clock pin %.1f ps, with its insertion %.1f ps" $corner $name \
         [corner_arrival [get_pins $name/clk] $corner] [partition_arrival $name $insertion $corner]]
     }
-    set low 1e9
-    set high -1e9
-    foreach pin $registers {
-      set value [corner_arrival $pin $corner]
-      set low [expr {min($low, $value)}]
-      set high [expr {max($high, $value)}]
+    dict for {tap pins} $registers {
+      set low 1e9
+      set high -1e9
+      foreach pin $pins {
+        set value [corner_arrival $pin $corner]
+        set low [expr {min($low, $value)}]
+        set high [expr {max($high, $value)}]
+      }
+      utl::info FLW 205 [format "%s %s registers (%d) mean %.1f ps, %.1f to %.1f ps" $corner $tap \
+        [llength $pins] [mean_arrival $pins $corner] $low $high]
     }
-    utl::info FLW 205 [format "%s top registers mean %.1f ps, %.1f to %.1f ps" $corner \
-      [mean_arrival $registers $corner] $low $high]
   }
 }
 
 proc balance_clock {} {
   set block [ord::get_db_block]
   set partitions [find_partitions]
-  set registers [top_clock_pins]
+  set registers [register_groups]
   balance_report $partitions $registers
 
   # A buffer of its own beside every partition pin, once
@@ -278,11 +270,13 @@ proc balance_clock {} {
       set chain [pin_chain $name]
       dict set counts $name [best_count $gaps [lowest_count [llength $chain]]]
     }
-    set gaps {}
-    foreach corner {slow fast} {
-      dict set gaps $corner [expr {[dict get $target $corner] - [mean_arrival $registers $corner]}]
+    dict for {tap pins} $registers {
+      set gaps {}
+      foreach corner {slow fast} {
+        dict set gaps $corner [expr {[dict get $target $corner] - [mean_arrival $pins $corner]}]
+      }
+      dict set counts $tap [best_count $gaps [lowest_count [llength [tap_chain $tap]]]]
     }
-    dict set counts registers [best_count $gaps [lowest_count [register_padding]]]
 
     set edits 0
     dict for {name count} $counts {
@@ -294,8 +288,8 @@ proc balance_clock {} {
     begin_edit
     dict for {name count} $counts {
       for {set index 0} {$index < $count} {incr index} {
-        if {$name eq "registers"} {
-          add_delay [register_roots]
+        if {[string match clktap_* $name]} {
+          add_delay [list [[$block findInst $name] findITerm A]]
         } else {
           add_delay [list [$block findITerm $name/clk]]
         }
@@ -303,14 +297,13 @@ proc balance_clock {} {
     }
     dict for {name count} $counts {
       if {$count >= 0} continue
-      if {$name eq "registers"} {
-        for {set index 0} {$index < -$count} {incr index} {
-          remove_delay [[lindex [register_roots] 0] getInst]
-        }
+      if {[string match clktap_* $name]} {
+        set chain [tap_chain $name]
       } else {
-        foreach cell [lrange [pin_chain $name] 0 [expr {-$count - 1}]] {
-          remove_delay $cell
-        }
+        set chain [pin_chain $name]
+      }
+      foreach cell [lrange $chain 0 [expr {-$count - 1}]] {
+        remove_delay $cell
       }
     }
     end_edit

@@ -62,10 +62,22 @@ export PDN_TCL = $(FLOW_DESIGN)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN)/post_global_place.tcl
 
-# Clock tree, then repair against the built tree
+# Clock tree: the trunk placed by hand, the builder under its taps, then repair against the
+# built tree
+export PRE_CTS_TCL = $(FLOW_DESIGN)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 95
+export CLOCK_GAP_OFFSET = 2.5
+export CTS_ARGS = -sink_clustering_enable -clk_nets "hclk clktap_west_net clktap_station_slice0_net clktap_station_slice1_net clktap_station_slice2_net clktap_station_slice3_net"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DESIGN)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold margin 30 ps and slew margin 20%: in the sign-off run of the trunk's first build the
+# routed top read hold 23 ps worse than global route had on the hub's outputs into the east
+# stations (-8.8 ps at FF on 8 endpoints, which have a full period of setup slack), and 9 data
+# pins were over the slew limit (worst 422 ps). A second balance of the tree on a first global
+# route saw no such gap (one buffer to add) and crashed in insert_buffer (signal 8).
+export HOLD_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN)/pre_global_route.tcl

@@ -9,11 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+# M5 at 5.4 um: the cell rails are thin, and with straps every 10.8 um a cluster of clock
+# buffers between two of them read 18% of static drop on VDD in the top's whole run.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M7 at 5.4 um and M8 and M9 at 7.2 um. With the partitions drawing their own runs' power, the
+# mesh at 10.8 and 21.6 um dropped 24 to 29 mV from the M9 pins to the partitions' supply nodes
+# (3.5 to 4.1%), most of it along the M8 straps. No signal routes above M7.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -28,5 +33,8 @@ define_pdn_grid -macro -cells qos_slice -name slices -voltage_domains CORE -halo
 add_pdn_connect -grid slices -layers {M5 M6}
 
 # Hub: M6 supply pins under the top's M7 straps
-define_pdn_grid -macro -cells qos_hub -name hub -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# The top halo is 0.9 um. At 1.0 the M5 straps of the strip north of the hub began 6 nm short of
+# the via to the lowest row's VDD rail, which was then fed only from the strip's ends (9.5% of
+# drop along it).
+define_pdn_grid -macro -cells qos_hub -name hub -voltage_domains CORE -halo {1.0 1.0 1.0 0.9}
 add_pdn_connect -grid hub -layers {M6 M7} -cut_pitch 0.078

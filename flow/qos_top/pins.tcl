@@ -1,6 +1,7 @@
 # Top pin placement
-# Cluster pins go below the slice pin they drive, memory pins above the hub pin, clk at the north
-# centre line, and the rest on the west edge from north to south in the order of the data flow.
+# Cluster pins go below the slice pin they drive, memory pins above the hub pin, clk on the north
+# edge above the gap west of the hub, and the rest on the west edge from north to south in the
+# order of the data flow.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -49,7 +50,10 @@ proc centre_of {instance} {
 }
 
 # Clock
-set clock_x [free_slot north [expr {$die_width / 2}]]
+# The router finds no way across the hub, so the clock trunk runs down the gap west of it to the
+# station strip. The pin sits at the top of that gap, where the trunk starts.
+set hub_west [expr {[[[$block findInst u_hub] getBBox] xMin] / double($dbu)}]
+set clock_x [free_slot north [expr {$hub_west - $::env(CLOCK_GAP_OFFSET)}]]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
 
 # Cluster and memory ports

@@ -4,3 +4,4 @@
 # tenth of the top's wiring.
 
 set_global_routing_layer_adjustment M6 0
+
