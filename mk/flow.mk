@@ -55,10 +55,15 @@ hub-views:
 
 # Timing ECO on a routed partition (flow/common/eco.tcl): ECO_SOURCE's final database repaired
 # and written as the fill stage of ECO_VARIANT, then that variant's final report and GDS.
-# make hub-eco ECO_VARIANT=eco, then make hub-views FLOW_VARIANT=eco.
+# make hub-eco ECO_SOURCE=prev ECO_VARIANT=eco_prev, then make hub-views FLOW_VARIANT=eco_prev.
+# The ECO mends only what misses its own margins: hold 5 ps, setup 0 and slew 10%.
 ECO_SOURCE ?= base
 ECO_VARIANT ?= eco
 ECO_REPAIR_DESIGN ?= 1
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 0
+ECO_SLEW_MARGIN ?= 10
+ECO_SWAPS_ONLY ?= 0
 partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SOURCE); \
 	target=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT); \
 	mkdir -p $$target && \
@@ -66,7 +71,8 @@ partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SO
 	cp $$source/6_final.sdc $$target/5_route.sdc && cp $$source/6_final.sdc $$target/6_1_fill.sdc && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SDC=$(abspath constraints/$(1).sdc) ECO_ODB=$$source/6_final.odb ECO_SPEF=$$source/6_final.spef \
-	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) && \
+	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) && \
 	test -f $$target/6_1_fill.odb && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
 .PHONY: slice-eco hub-eco

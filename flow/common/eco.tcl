@@ -1,10 +1,9 @@
-# Timing ECO on a routed database (top or partition): the last slew, setup and hold misses
-# mended, and only the changed nets routed again. ECO_SDC names the constraints, ECO_ODB and
-# ECO_SPEF the routed database and its extraction; ECO_REPAIR_DESIGN=1 repairs slew first.
+# Timing ECO on a routed database, top or partition
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
@@ -20,6 +19,18 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Margins of the ECO (ps and percent). They are below the flow's, so that only the misses and
+# the endpoints next to them are mended.
+set setup_margin 0
+set hold_margin 5
+set slew_margin 10
+foreach {name variable} {ECO_SETUP_MARGIN setup_margin ECO_HOLD_MARGIN hold_margin ECO_SLEW_MARGIN slew_margin} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set $variable $::env($name)
+  }
+}
 
 # Cells and places before the repair
 set block [ord::get_db_block]
@@ -28,41 +39,208 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Repair with the routed parasitics, new nets estimated from placement
-global_route -start_incremental
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design_helper
+# With ECO_SWAPS_ONLY=1 the incremental global route stays off: at its end it routed again, and
+# left open, the nets of every swapped cell (195 opens on the hub).
+# With ECO_SWAPS_ONLY=1 the ECO only swaps thresholds, which keeps every footprint, pin and wire:
+# slew by a faster flavor on the driver of a net over the limit, hold as below.
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
+if {!$swaps_only} {
+  global_route -start_incremental
 }
-repair_timing_helper
-
-# Unchanged cells are locked while the new ones are legalized. Left free, the placer moved 400
-# cells around 14 hold buffers, and every net on them would have been routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc faster_flavor {master} {
+  if {[regexp {^(.*)_(R|L)$} $master -> stem flavor]} {
+    return [expr {$flavor eq "R" ? "${stem}_L" : "${stem}_SL"}]
+  }
+  return ""
+}
+if {$swaps_only} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name limit]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    while {[get_property $pin slew_max] > $limit} {
+      set master [get_property $cell ref_name]
+      set faster [faster_flavor $master]
+      if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} {
+        break
+      }
+      replace_cell $cell $faster
+      set hold [get_property $driver slack_min]
+      if {[string is double -strict $hold] && $hold < $hold_margin} {
+        replace_cell $cell $master
+        break
+      }
+      utl::info FLW 311 "Slew swap [get_full_name $cell] $master to $faster, [get_full_name $pin] [format %.1f [get_property $pin slew_max]]"
+    }
   }
 }
-detailed_placement
+
+# Slew and capacitance, on the nets over a limit alone, mended to the margin. Every other net is
+# held. With the margin on all nets, repair_design also split two scan enable nets below the
+# limit, and a flop's SE pin on them lost its access point in the detailed route (DRT-1231).
+if {!$swaps_only && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set repair_nets {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend repair_nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+  }
+  set repair_nets [lsort -unique $repair_nets]
+  utl::info FLW 309 "Nets over a limit: $repair_nets"
+  if {$repair_nets ne {}} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $repair_nets]
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    unset_dont_touch [get_nets *]
+  }
+}
+
+# Hold by threshold swap. A cell on a short path takes the next slower threshold (SL, L, R) if
+# every setup path through it keeps 20 ps. The three flavors share footprint and pin shapes, so
+# the swap needs no routing, where a hold buffer needs two nets routed again.
+proc slower_flavor {master} {
+  if {[regexp {^(.*)_(SL|L)$} $master -> stem flavor]} {
+    return [expr {$flavor eq "SL" ? "${stem}_L" : "${stem}_R"}]
+  }
+  return ""
+}
+proc hold_slack {endpoint} {
+  return [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
+}
+proc setup_kept {inst guard} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $guard} {
+      return 0
+    }
+  }
+  return 1
+}
+set swaps 0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint $endpoints {
+  set cells {}
+  foreach point [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  # The swap that gains most is kept, until the endpoint meets the margin. An endpoint that
+  # swaps cannot mend gets its swaps back, and a hold buffer below.
+  set done {}
+  while {[set slack [hold_slack $endpoint]] < $hold_margin} {
+    set best {}
+    set best_slack $slack
+    foreach cell $cells {
+      set master [get_property [get_cells $cell] ref_name]
+      set slower [slower_flavor $master]
+      if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} {
+        continue
+      }
+      replace_cell [get_cells $cell] $slower
+      set new_slack [hold_slack $endpoint]
+      if {$new_slack > $best_slack + 0.5 && [setup_kept [get_cells $cell] 20]} {
+        set best [list $cell $master $slower]
+        set best_slack $new_slack
+      }
+      replace_cell [get_cells $cell] $master
+    }
+    if {$best eq {}} {
+      break
+    }
+    lassign $best cell master slower
+    replace_cell [get_cells $cell] $slower
+    lappend done $cell $master
+    utl::info FLW 302 "Hold swap $cell $master to $slower, $endpoint [format %.2f $slack] to [format %.2f $best_slack]"
+  }
+  if {[hold_slack $endpoint] < $hold_margin} {
+    foreach {master cell} [lreverse $done] {
+      replace_cell [get_cells $cell] $master
+    }
+    utl::info FLW 304 "Hold swaps on $endpoint taken back"
+  } else {
+    incr swaps [expr {[llength $done] / 2}]
+  }
+}
+utl::info FLW 303 "Hold swaps: $swaps"
+
+# Hold buffers and setup for what is left
+if {!$swaps_only && [sta::worst_slack_cmd min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+}
+if {!$swaps_only && [sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Legalization of new and resized cells. Every other cell is locked, and a swapped cell keeps
+# its footprint, so it stays too. A site of padding each side keeps a new cell from abutting a
+# neighbour, whose pins then keep their access points.
+proc flavor_stem {master} {
+  regsub {_(SL|L|R)$} $master "" stem
+  return $stem
+}
+set locked {}
+set placed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before $name]
+      && [flavor_stem [lindex [dict get $before $name] 0]] eq [flavor_stem [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend placed $inst
+  }
+}
+if {[llength $placed]} {
+  foreach inst $placed {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $placed {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are rebuilt.
+# Nets of new, resized and moved cells lose their wires. A swapped cell keeps its pins, and its
+# nets are left alone.
 set changed_nets [dict create]
-set changed_cells 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location eq [$inst getLocation] && [flavor_stem $old_master] eq [flavor_stem $master]} {
+      continue
+    }
   }
-  incr changed_cells
+  lappend changed_cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -70,21 +248,97 @@ foreach inst [$block getInsts] {
     }
   }
 }
+utl::info FLW 301 "ECO changed [llength $changed_cells] cells and reroutes [dict size $changed_nets] nets"
+foreach name $changed_cells {
+  puts "  $name [[[$block findInst $name] getMaster] getName]"
+}
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 301 "ECO changed $changed_cells cells and reroutes [dict size $changed_nets] nets"
-global_route -end_incremental
-
-# Detailed route of the open nets, then fill and supplies
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if {!$swaps_only} {
+  global_route -end_incremental -allow_congestion
 }
-detailed_route {*}$route_args
+
+# Detailed route of the changed nets in a window copy of the block (flow/common/eco_route.tcl).
+# On the whole block, detailed_route runs pin access and a first pass over every gcell however
+# few nets are open: 11 minutes and 20% of the pass in 21 more on the hub. The copy keeps only
+# the cells and wires near the changed nets, and their new wires are appended to this block.
+# A pin that the router finds without access point has its net routed again as well.
+set route_dir $::env(RESULTS_DIR)/eco_route
+file mkdir $route_dir
+set route_nets [dict keys $changed_nets]
+set attempts [expr {[llength $route_nets] ? 3 : 0}]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  write_db $route_dir/unrouted.odb
+  set file [open $route_dir/nets.txt w]
+  puts $file [join $route_nets \n]
+  close $file
+  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+  set ::env(ECO_ROUTE_DIR) $route_dir
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join [file dirname [file normalize [info script]]] eco_route.tcl] >& $log
+  }]
+  set access {}
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+      lappend access $pin_name
+    }
+    if {[regexp {FLW-03|DRT-0199|elapsed time = |DRT-1231|ERROR} $line]} {
+      puts $line
+    }
+  }
+  close $stream
+  if {!$failed} {
+    break
+  }
+  set added 0
+  foreach pin_name $access {
+    set net [[$block findITerm $pin_name] getNet]
+    if {[lsearch -exact $route_nets [$net getName]] < 0} {
+      lappend route_nets [$net getName]
+      incr added
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  if {$added == 0 || $attempt == 3} {
+    utl::error FLW 305 "ECO route failed, see $log"
+  }
+  utl::warn FLW 306 "Pins without access point: $access, their nets are routed again"
+}
+
+if {$attempts} {
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $route_dir/routed.odb
+set routed_block [[$routed_db getChip] getBlock]
+set stream [open $route_dir/routed.txt]
+set routed_nets [split [string trim [read $stream]] \n]
+close $stream
+foreach name $routed_nets {
+  set source [[$routed_block findNet $name] getWire]
+  if {$source eq "NULL"} {
+    utl::error FLW 307 "ECO route left $name without wires"
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append $source
+  if {[$wire count] != [$source count]} {
+    utl::error FLW 308 "Wires of $name were not copied"
+  }
+}
+odb::dbDatabase_destroy $routed_db
+}
+
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
