@@ -125,7 +125,11 @@ if {$mode eq "shift"} {
 
   # Scan data in func and mbist, false at every level, while shift keeps the budgets
   # The timing views for the top keep these arcs, since the top reads the same views in shift.
-  if {!$scan_free && ![info exists ::timing_model_views]} {
+  # Before scan is stitched (a synthesized netlist) the scan ports drive nothing, and the
+  # exceptions would match no path.
+  set scan_nets [get_nets -quiet {scan_in[*]}]
+  set scan_loads [expr {[llength $scan_nets] ? [get_pins -quiet -of_objects $scan_nets] : {}}]
+  if {!$scan_free && ![info exists ::timing_model_views] && [llength $scan_loads]} {
     # With scan_en low every flop takes D, so no register depends on a scan input (make scan-port-proof).
     set_false_path -from [get_ports {scan_in[*]}]
     # The SoC samples scan_out only while shifting (Fiddlehead-QoS interface, AHB-Lite and scan).

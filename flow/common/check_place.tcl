@@ -55,10 +55,51 @@ proc behind_open_gate {block pin_name} {
   return 0
 }
 
+# In func and mbist the constraints make paths from scan_in and to scan_out false, so the first
+# flop of each chain and the scan_out ports are unconstrained there on purpose.
+proc scan_port_end {block pin_name} {
+  if {[string first / $pin_name] < 0} {
+    return [string match scan_out* $pin_name]
+  }
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin_name]]]
+  if {$inst eq "NULL" || [file tail $pin_name] ne "SI"} {
+    return 0
+  }
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set gated 0
+set scan_ends 0
 foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   set message [lindex $finding 0]
   set objects [lrange $finding 1 end]
+  if {$::env(SIGNOFF_MODE) ne "shift" && [string match "*unconstrained endpoints*" $message]} {
+    set left {}
+    foreach pin_name $objects {
+      if {[scan_port_end $block $pin_name]} {
+        incr scan_ends
+      } else {
+        lappend left $pin_name
+      }
+    }
+    set objects $left
+    if {![llength $objects]} {
+      continue
+    }
+  }
   if {$::env(SIGNOFF_MODE) eq "shift" && [string match "*unconstrained endpoints*" $message]} {
     set left {}
     foreach pin_name $objects {
@@ -74,6 +115,9 @@ foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     }
   }
   lappend failures "$message [llength $objects] left: [join [lrange $objects 0 9] {, }]"
+}
+if {$scan_ends} {
+  puts "NOTE: $scan_ends chain heads and scan outputs left untimed by the false paths of mode $::env(SIGNOFF_MODE)"
 }
 if {$gated} {
   puts "NOTE: $gated shift-mode endpoints behind clock gates held open are not judged here"
