@@ -354,7 +354,7 @@ mux in one cycle.
 
 The clock enters on the north edge above the gap between the top's west logic
 and the hub. No route crosses the hub, so the top's clock trunk is a chain of
-buffers at most 95 um apart that goes round it. One run goes east along the
+buffers at most 48 um apart that goes round it. One run goes east along the
 strip north of the hub to the hub's clock pin. The other goes down the gap and
 east along the station strip, with a tap at each slice's clock pin. Each tap
 drives its slice and, through a buffer of its own, the tree of the stations

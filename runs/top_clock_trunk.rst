@@ -136,6 +136,27 @@ global route, tried next, found one buffer to add and crashed in ``insert_buffer
 so the top's hold margin is 30 ps instead (the paths have a full period of setup slack), and
 its slew margin 20%.
 
+The second build (``trunk3``: the denser mesh and the 0.9 um halo, hold margin 30 ps, old views,
+6 threads) gave, with the same groups::
+
+   PASS  clocks       24 of 24 items passed
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 26 pins over; worst g_bus[3].u_cfg/_134_/Y 0.427 ns (at most 0.32)
+   FAIL  slack        42 of 45 items passed
+         fail hold/func/FF: -0.013223 ns (at least 0), u_hub/slice_rsp_credit[3] to
+         g_link[3].u_credit/stage[4]$_SDFF_PP0_/D; 6 of 3950 endpoints miss
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 2.5851 % (at most 2), 18.1 mV at clkbuf_leaf_8_clktap_station_slice2_net (248.184, 129.87)
+         fail drop/VSS: 2.2617 % (at most 2), 15.8 mV at u_slice2 (229.608, 66.008)
+
+The hold margin did not help: the flow's final report read the same hub output at -7.3 ps.
+Its clock path shows why. Each 95 um segment of the trunk east of the gap arrived with a slew
+of 60 to 78 ps and 19 to 25 ps of wire delay at FF, which the placement estimate had not
+shown, so the east stations were clocked late against the hub. The trunk's repeaters now stand
+48 um apart. The drop at VDD had moved to the lowest row of the station strip above slice 2,
+the same rail case as north of the hub, so the slices' grid halo is 0.9 um at the top too, and
+the slices' grid adds M6 straps at 2.7 um over them for the partitions' own current.
+
 Power grid
 ----------
 

@@ -66,17 +66,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DESIGN)/post_global_place.tcl
 # built tree
 export PRE_CTS_TCL = $(FLOW_DESIGN)/clock_trunk.tcl
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-export CLOCK_TRUNK_SPACING = 95
+# Repeaters 48 um apart. At 95 um each routed segment added 19 to 25 ps of wire delay at FF,
+# which the placement estimate had not shown, so the stations at the east end were clocked
+# late after routing and hold missed on the hub's outputs into them (-7.3 ps in the flow's final
+# report of the build with a 30 ps hold margin).
+export CLOCK_TRUNK_SPACING = 48
 export CLOCK_GAP_OFFSET = 2.5
 export CTS_ARGS = -sink_clustering_enable -clk_nets "hclk clktap_west_net clktap_station_slice0_net clktap_station_slice1_net clktap_station_slice2_net clktap_station_slice3_net"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DESIGN)/post_cts.tcl
-# Hold margin 30 ps and slew margin 20%: in the sign-off run of the trunk's first build the
+# Hold margin 20 ps and slew margin 20%: in the sign-off run of the trunk's first build the
 # routed top read hold 23 ps worse than global route had on the hub's outputs into the east
 # stations (-8.8 ps at FF on 8 endpoints, which have a full period of setup slack), and 9 data
-# pins were over the slew limit (worst 422 ps). A second balance of the tree on a first global
-# route saw no such gap (one buffer to add) and crashed in insert_buffer (signal 8).
-export HOLD_SLACK_MARGIN = 30
+# pins were over the slew limit (worst 422 ps). A margin of 30 ps left -7.3 ps in the flow's own
+# final report, and with the shorter trunk segments it asked for more hold buffers than repair
+# allows (RSZ-0060), so the repair after the tree may add buffers up to 40% of the cells.
+export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # Routing

@@ -28,9 +28,13 @@ add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays fail the GDS wire check, so the cut pitch is set.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: M5 supply pins under the top's M6 straps
-define_pdn_grid -macro -cells qos_slice -name slices -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# Slices: M5 supply pins under the top's M6 straps, with more M6 straps over the slices
+# The slices' own power reached the mesh through the core's M6 straps alone, and their supply
+# nodes read 2.3 to 2.4% of drop. The top halo is 0.9 um for the same reason as the hub's.
+define_pdn_grid -macro -cells qos_slice -name slices -voltage_domains CORE -halo {1.0 1.0 1.0 0.9}
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.964
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # Hub: M6 supply pins under the top's M7 straps
 # The top halo is 0.9 um. At 1.0 the M5 straps of the strip north of the hub began 6 nm short of

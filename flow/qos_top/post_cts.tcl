@@ -13,7 +13,7 @@ balance_clock
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
