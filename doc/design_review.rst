@@ -134,11 +134,16 @@ covering run does not exist yet, so nothing about it has been shown.
        an ideal clock. Budgets count from the mean arrival, so this is a
        balancing problem.
      - moderate
-     - The clock enters on the north edge at the centre line through a
-       balanced tree, and port registers stay within 55 ps of the mean.
+     - The clock enters on the north edge above the gap west of the hub
+       and reaches the partitions and the stations through a buffered trunk
+       round the hub, every branch padded to one arrival at both corners,
+       and port registers stay within 55 ps of the mean.
      - the clocks check at each level, the flat timing run
      - the slice's clocks check passes (port registers 18 ps from the mean);
-       the hub's and the top's and the flat timing run are not made yet
+       the top's clocks check passes on its builds with the trunk (runs:
+       Top clock trunk); the hub's whole run of 2026-12-23 had not reported
+       its clocks check when this row was written; flat timing has not been
+       run on the trunk builds
    * - S1
      - A BIST run after ``rst_n`` and before traffic cleared the credit
        counters after the partners had received or handed out their credits,

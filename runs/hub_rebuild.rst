@@ -78,3 +78,39 @@ Hold buffers
 
 The tree step's repair inserted 151 hold buffers, the hold mending before global route 155 and
 the repair at global route 104, about 410 in all against 1,204 in the build of 2026-12-22.
+
+Sign-off
+--------
+
+``make hub-signoff`` on the rebuilt hub (figures as the run reported them; the clocks, DRC,
+mutant and gate-level groups had not ended when this was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - build of 2026-12-22
+     - rebuild
+   * - setup at SS
+     - +3.3 ps
+     - +19.1 ps
+   * - hold at FF
+     - -0.8 ps, 1 endpoint
+     - -0.4 ps, 2 endpoints (scan links)
+   * - pins over the slew limit at SS
+     - 6, worst 372.2 ps
+     - 51, worst 398.9 ps (scan enable pins of VOQ entries)
+   * - port buffers
+     - pass
+     - ``scan_in[23]`` meets a flop with no buffer
+   * - static drop
+     - 0.77%
+     - VSS 1.16% at staging SRAM 0's clock buffer, VDD passes
+   * - LVS, equivalence, routing, bench, coverage, power
+     - pass
+     - pass
+
+So the SRAM placement and the layer counts did what they were for, and setup gained 16 ps, but
+the rebuild added slew misses on the scan enable nets and an unbuffered scan input, and SRAM
+0's new place put its clock buffer where the VSS grid is thinner. None of the three has been
+traced yet.

@@ -153,11 +153,47 @@ produce that figure. The records beside this page give the cause, the fix and th
      - not read
      - not read
      - Hub and top on the final views
+   * - hub, build of 2026-12-23 (rebuilt from macro placement)
+     - routed, GDS
+     - +29.9 (global route)
+     - 0
+     - -0.4 (sign-off, FF)
+     - 0
+     - 0 (first pass 21,625)
+     - not read
+     - Hub rebuilt
+   * - top, trunk2 (clock trunk, port at the gap, old views)
+     - routed, GDS
+     - +24.7 (sign-off)
+     - 0
+     - -8.8 (sign-off, FF)
+     - 0
+     - 0 (first pass 3,078)
+     - not read
+     - Top clock trunk
+   * - top, trunk3 (denser mesh, hold margin 30 ps, old views)
+     - routed, GDS
+     - +19.0 (flow, final)
+     - 0
+     - -13.2 (sign-off, FF)
+     - 0
+     - 0 (first pass 3,408)
+     - not read
+     - Top clock trunk
+   * - hub, eco_swap2 (threshold swaps on the routed hub of 2026-12-22)
+     - GDS
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - -
+     - not run
+     - not read
+     - Stage test of the ECO on a routed partition
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
 snoop credit loop was shortened), *Early sign-off on the placed levels*, the project's own scan
 shift and reset checks on the netlists, the testbench's start-up faults in the gate-level
 runs, *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
-flattened netlist), *The hub's mutant draw and five new tests*, and *Stage test of the ECO on a routed partition*
-(stopped in detailed route on two pins without access points).
+flattened netlist), *The hub's mutant draw and five new tests*, *Stage test of the ECO on a routed partition*
+(threshold swaps work, the window route does not finish yet) and *Scan ports in func and mbist*.

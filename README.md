@@ -10,8 +10,11 @@ partition and 18 SRAM macros, with scan and memory BIST.
 
 ![Top layout: four slices along the south edge, the hub above them with its two staging SRAMs at the west end, the top's logic west of the hub and in the strip above the slices, and the keep-out at the north-east corner](runs/qos_top_layout.png)
 
-The picture is the routed top of the build of 2026-12-22 on the final partition views (die 370.2 x 198.2 um), drawn by `flow/qos_top/image.py` (`make top-image`); grey marks
-are the top's own cells and red its clock buffers.
+The picture is the routed top of its second build with the clock trunk (variant `trunk3` of
+the build of 2026-12-23, die 370.2 x 198.2 um) with the rebuilt hub's SRAMs, drawn by
+`flow/qos_top/image.py` (`make top-image TOP_VARIANT=trunk3`); grey marks are the top's own
+cells and red its clock buffers, and the trunk runs down the gap west of the hub and along the
+station strip.
 
 The design is **not signed off**. The open items are listed below and in `signoff/pending`.
 
@@ -24,8 +27,8 @@ routed at the top.
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
-| hub | routed, GDS, chains stitched by clock leaf, M5 straps over its SRAMs (runs: Hub and top on the final views) | whole run: FAIL on hold (-0.8 ps at FF on one scan link), slew (6 pins over 320 ps), clock slew at TT (29 pins over 60 ps) and port skew (one register 0.2 ps over), and the record; 22 checks pass, among them setup, IR (0.77%), gate-level simulation, the mutant draw (28 of 30), DRC and LVS |
-| top | routed, GDS, on the final views of both partitions (runs: Hub and top on the final views) | whole run: FAIL on setup (-59.3 ps at SS, 31 endpoints), hold (-40.6 ps at FF, 374 endpoints from the slices into the stations), slew (5 pins), IR (18.1% at the clock's entry), the partitions' misses and the record; LVS, macros, power, clocks, gate-level simulation and coverage among the checks that pass |
+| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt) | whole run (`make hub-signoff`): see below and `signoff/pending`; the floorplan check now passes |
+| top | clock trunk round the hub with per-slice station taps, clk moved to the north edge above the gap west of the hub (runs: Top clock trunk); its second build routed to GDS on the previous hub views, a third with 48 um trunk segments and the new hub views in progress | second build, physical and timing groups only: setup passes, hold -13.2 ps at FF on 6 endpoints (was -40.6 ps on 374), clocks pass (were 5 slew pins), IR 2.59% VDD and 2.26% VSS (was 18.1%), 26 data pins over the slew limit; DRC, LVS and the functional checks not run on it |
 
 ## Known weaknesses
 
@@ -34,12 +37,18 @@ routed at the top.
   by clock leaf).
 - The scan shift and reset checks simulate without delays (runs: the project's own scan shift
   and reset checks).
-- The ECO stage on a routed partition (`make hub-eco`, `make slice-eco`) stopped in detailed
-  route on two pins without access points in its test on the slice, and on the hub its detailed
-  route of 66 nets ran as a whole first pass and was stopped (runs: Stage test of the ECO on a
-  routed partition), so the hub's last misses were not mended by ECO.
-- The project's floorplan check fails on the hub: staging SRAM 0 has its pins toward the 12 um
-  strip of logic at the west edge, the nearer core edge (runs: Hub and top on the final views).
+- The ECO stage on a routed partition (`make hub-eco`, `make slice-eco`) works only as threshold
+  swaps (`ECO_SWAPS_ONLY=1`), which need no routing: on the previous routed hub it mended the hold
+  miss and 5 of 6 slew pins. With new or resized cells its detailed route in a window copy of the
+  block did not finish within 45 minutes (runs: Stage test of the ECO on a routed partition).
+- The top's clock trunk goes round the hub, because global routing put no guide over the hub on
+  any layer (cause not found), so the top's clock latency is 550 to 650 ps at SS and the 5%
+  derates on it cost the input ports' budgets. The hub's pin padding and the trunk scale
+  differently between corners, so the hub sits 15 to 35 ps early at FF (runs: Top clock trunk).
+- The hub's rebuild left more slew misses than before (51 pins at SS, worst 398.9 ps on scan
+  enable pins of VOQ entries) and one scan input without a port buffer (`scan_in[23]`), from the
+  chains stitched again by clock leaf; not traced yet.
+- Flat timing has not been run on the builds with the clock trunk.
 - Three of the hub's mutants survive and were judged unobservable by running them, not proved
   (runs: The hub's mutant draw and five new tests).
 - The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
@@ -58,15 +67,15 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
 | setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
-| setup at SS, hub | 0 ps | +3.3 ps routed, func and mbist; hold -0.8 ps at FF | hub whole sign-off run on the final database (runs: Hub and top on the final views) |
-| setup at SS, top | 0 ps | +111.5 ps placed; -59.3 ps in sign-off, routed on the final views | runs: Top placement; Hub and top on the final views |
-| hold at FF | 0 ps | slice +8.1 ps, hub -0.8 ps, top -40.6 ps (each level's sign-off run) | runs: Hub and top on the final views |
+| setup at SS, hub | 0 ps | +19.1 ps routed; hold -0.4 ps at FF on 2 scan links | hub whole run on its rebuild of 2026-12-23 (runs: Hub rebuilt) |
+| setup at SS, top | 0 ps | +24.7 ps (trunk2) in sign-off with the clock trunk, on the previous hub views; -59.3 ps before it | runs: Top clock trunk |
+| hold at FF | 0 ps | slice +8.1 ps, hub -0.4 ps, top -13.2 ps (trunk3; -40.6 ps before the trunk) | runs: Hub rebuilt; Top clock trunk |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 0.77% (1.15% before its SRAM straps); top 18.1% on VDD at the clock's entry | slice and hub whole sign-off runs (runs: Hub and top on the final views) |
-| flat timing across levels | closes in every mode | fails in every mode: setup -63.2 ps at SS (func, mbist), hold -34.0 ps at SS and -48.5 ps at FF (every mode) | `make flat-timing` on the sign-off runs of the build of 2026-12-22 (runs: Hub and top on the final views) |
+| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.77% before); top 2.59% VDD and 2.26% VSS (trunk3; 18.1% before) | runs: Hub rebuilt; Top clock trunk |
+| flat timing across levels | closes in every mode | fails in func and mbist: setup -25.2 ps at SS with the scan ports untimed there (-63.2 ps before), hold -34.0 ps at SS and -48.5 ps at FF; not run on the builds with the clock trunk | `make flat-timing` on the sign-off netlists of 2026-12-22 (runs: Scan ports in func and mbist) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
