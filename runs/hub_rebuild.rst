@@ -82,8 +82,9 @@ the repair at global route 104, about 410 in all against 1,204 in the build of 2
 Sign-off
 --------
 
-``make hub-signoff`` on the rebuilt hub (figures as the run reported them; the clocks, DRC,
-mutant and gate-level groups had not ended when this was written):
+``make hub-signoff`` on the rebuilt hub: ``SIGNOFF FAIL qos_hub (not signed off): 24 passed;
+failed: ir; open: slack, clocks, electrical, record``. DRC, LVS, gate-level simulation, the
+mutant draw and equivalence pass.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +107,21 @@ mutant and gate-level groups had not ended when this was written):
    * - static drop
      - 0.77%
      - VSS 1.16% at staging SRAM 0's clock buffer, VDD passes
-   * - LVS, equivalence, routing, bench, coverage, power
+   * - clock slew at TT
+     - 29 pins over 60 ps, worst 70.7 ps
+     - passes, worst 28.9 ps
+   * - port skew at SS
+     - 55.7 ps on 1 register
+     - 128.9 ps on 780 registers (VOQ entry flops at 480 ps, mean 351 ps)
+   * - LVS, DRC, equivalence, routing, bench, coverage, gate-level simulation, mutants
      - pass
      - pass
 
-So the SRAM placement and the layer counts did what they were for, and setup gained 16 ps, but
-the rebuild added slew misses on the scan enable nets and an unbuffered scan input, and SRAM
-0's new place put its clock buffer where the VSS grid is thinner. None of the three has been
-traced yet.
+So the SRAM placement, the layer counts and the leaf splits did what they were for, and setup
+gained 16 ps. But the splits moved leaf buffers to their sinks and lengthened the nets above
+them, so the split entries' flops now arrive up to 130 ps after the mean at SS, and the port
+skew limit fails: the split needs the branches balanced again after it (the gated and free
+branches are balanced once, before it, in ``flow/common/post_cts.tcl``), which was not done.
+The rebuild also added slew misses on the scan enable nets and an unbuffered scan input, and
+SRAM 0's new place put its clock buffer where the VSS grid is thinner. Those three have not
+been traced yet.

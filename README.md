@@ -49,6 +49,10 @@ routed at the top.
   enable pins of VOQ entries) and one scan input without a port buffer (`scan_in[23]`), from the
   chains stitched again by clock leaf; not traced yet.
 - Flat timing has not been run on the builds with the clock trunk.
+- The duplicates tool finds, in this build's changes, the new filter of scan chain heads in
+  `flow/common/check_place.tcl` repeating the shape of the clock-gate filter beside it, and the
+  buffer clones of `flow/common/split_leaves.tcl` repeating the SRAM leaf buffer of
+  `flow/common/post_cts.tcl`; neither was refactored.
 - Three of the hub's mutants survive and were judged unobservable by running them, not proved
   (runs: The hub's mutant draw and five new tests).
 - The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
