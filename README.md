@@ -27,7 +27,7 @@ routed at the top.
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
-| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt) | whole run (`make hub-signoff`): see below and `signoff/pending`; the floorplan check now passes |
+| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt) | whole run (`make hub-signoff`): FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw; the floorplan check now passes |
 | top | clock trunk round the hub with per-slice station taps, clk moved to the north edge above the gap west of the hub (runs: Top clock trunk); its second build routed to GDS on the previous hub views, a third with 48 um trunk segments and the new hub views in progress | second build, physical and timing groups only: setup passes, hold -13.2 ps at FF on 6 endpoints (was -40.6 ps on 374), clocks pass (were 5 slew pins), IR 2.59% VDD and 2.26% VSS (was 18.1%), 26 data pins over the slew limit; DRC, LVS and the functional checks not run on it |
 
 ## Known weaknesses
