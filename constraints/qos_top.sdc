@@ -86,9 +86,23 @@ set scan_hclk_input [get_ports {scan_in[135]}]
 set scan_hclk_output [get_ports {scan_out[135]}]
 set test_inputs [get_ports {scan_en test_mode}]
 
-# Port budgets against the mean clock arrival
-set clk_reference [at_mean_arrival clk]
-set hclk_reference [at_mean_arrival hclk]
+# Port budgets against the mean clock arrival at the top's registers. The partitions are blocks
+# here, so their registers do not count. Flat timing (scripts/flat_timing.tcl) reads their
+# netlists, where the mean would take in their 33,000 registers as well and move the budgets
+# (43.5 ps earlier at FF, from the hub's registers); it names the top-level register nearest the
+# top's own mean instead, in ::flat_clock_references, so that both time the same budgets.
+if {[info exists ::flat_clock_references]} {
+  foreach clock {clk hclk} {
+    set pin [get_pins -quiet [dict get $::flat_clock_references $clock]]
+    if {[llength $pin] != 1} {
+      error "qos_top.sdc: flat timing's reference register of $clock is not one pin"
+    }
+    set ${clock}_reference [list -clock $clock -reference_pin $pin]
+  }
+} else {
+  set clk_reference [at_mean_arrival clk]
+  set hclk_reference [at_mean_arrival hclk]
+}
 
 if {$mode eq "shift"} {
   # Tester budget

@@ -20,6 +20,27 @@ if {![info exists ::env(FLAT_MODE)]} {
     foreach corner $corners {
       set ::env(FLAT_MODE) $mode
       set ::env(FLAT_CORNER) $corner
+      unset -nocomplain ::env(FLAT_CLOCK_REFERENCES)
+      if {[catch {exec sta -no_init -exit [info script] 2>@ stderr} measured]} {
+        puts $measured
+        lappend failed $mode/$corner
+        continue
+      }
+      set references {}
+      foreach line [split $measured \n] {
+        if {[regexp {^FLAT_CLOCK_REFERENCES (.*)$} $line -> references]} {
+          continue
+        }
+        if {[string match "flat *" $line]} {
+          puts $line
+        }
+      }
+      if {[llength $references] != 4} {
+        puts "flat $mode/$corner: no reference registers found"
+        lappend failed $mode/$corner
+        continue
+      }
+      set ::env(FLAT_CLOCK_REFERENCES) $references
       if {[catch {exec sta -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
         lappend failed $mode/$corner
       }
@@ -72,6 +93,60 @@ read_spef -path u_hub [require $hub/parasitics/$corner.spef]
 # Constraints of the mode
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+
+# Port budgets count from the mean clock arrival at the top's own registers, as in the top's
+# sign-off run, where the partitions are blocks. A first session reads the SDC as it stands and
+# finds, for each clock, the top-level register whose clock arrival (midway between early and
+# late) is nearest that mean; this session's parent passes them to the second in
+# FLAT_CLOCK_REFERENCES, which the top SDC then names as reference pins. The first session also
+# prints the mean over every register of the flat netlist, for the record.
+if {![info exists ::env(FLAT_CLOCK_REFERENCES)]} {
+  read_sdc [require constraints/qos_top.sdc]
+  set means {}
+  foreach clock {clk hclk} {
+    set own {}
+    set every {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -rise_clock [get_clocks $clock]] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      # A register that the clock does not reach in this mode reads no or an infinite arrival.
+      if {![string is double -strict $early] || ![string is double -strict $late]
+          || abs($early) > 1e6 || abs($late) > 1e6} {
+        continue
+      }
+      set arrival [expr {($early + $late) / 2.0}]
+      lappend every $arrival
+      set name [get_full_name $pin]
+      if {![string match u_slice*/* $name] && ![string match u_hub/* $name]} {
+        lappend own [list $name $arrival]
+      }
+    }
+    if {[llength $own] == 0} {
+      puts "flat $mode/$corner: no top-level register on $clock"
+      exit 1
+    }
+    set sum 0.0
+    foreach entry $own {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    set mean [expr {$sum / [llength $own]}]
+    set all_mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+    set best {}
+    set best_off inf
+    foreach entry [lsort -index 0 $own] {
+      set off [expr {abs([lindex $entry 1] - $mean)}]
+      if {$off < $best_off} {
+        set best_off $off
+        set best [lindex $entry 0]
+      }
+    }
+    puts "flat $mode/$corner: $clock mean arrival [format %.1f $mean] ps at [llength $own] top-level registers, [format %.1f $all_mean] ps at all [llength $every]; reference $best"
+    lappend means $clock $best
+  }
+  puts "FLAT_CLOCK_REFERENCES $means"
+  exit 0
+}
+set ::flat_clock_references $::env(FLAT_CLOCK_REFERENCES)
 read_sdc [require constraints/qos_top.sdc]
 
 # Slack
