@@ -64,6 +64,10 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 10
 ECO_SWAPS_ONLY ?= 0
+# Steps ahead of the repairs (flow/common/eco.tcl); each leaves alone what needs no change.
+ECO_SIZE_CLOCK_GATES ?= 1
+ECO_PORT_BUFFERS ?= 1
+ECO_CLOCK_CELLS_TO_STRAPS ?= 1
 partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SOURCE); \
 	target=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_VARIANT); \
 	mkdir -p $$target && \
@@ -72,7 +76,9 @@ partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SO
 	$(call flow_make,$(1),$(ECO_VARIANT)) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SDC=$(abspath constraints/$(1).sdc) ECO_ODB=$$source/6_final.odb ECO_SPEF=$$source/6_final.spef \
 	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) && \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) \
+	  ECO_SIZE_CLOCK_GATES=$(ECO_SIZE_CLOCK_GATES) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
+	  ECO_CLOCK_CELLS_TO_STRAPS=$(ECO_CLOCK_CELLS_TO_STRAPS) && \
 	test -f $$target/6_1_fill.odb && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
 .PHONY: slice-eco hub-eco
@@ -80,6 +86,16 @@ slice-eco:
 	$(call partition_eco,qos_slice)
 hub-eco:
 	$(call partition_eco,qos_hub)
+# The route and the end of an ECO again, on the block that an ECO of ECO_VARIANT left before
+# routing (flow/common/eco_finish.tcl)
+partition_eco_resume = $(call flow_make,$(1),$(ECO_VARIANT)) run RUN_SCRIPT=$(abspath flow/common/eco_finish.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco_resume ECO_RESUME=1 && \
+	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
+.PHONY: slice-eco-resume hub-eco-resume
+slice-eco-resume:
+	$(call partition_eco_resume,qos_slice)
+hub-eco-resume:
+	$(call partition_eco_resume,qos_hub)
 
 # Whole sign-off of a partition's final database
 .PHONY: slice-signoff hub-signoff

@@ -49,6 +49,10 @@ top-rerun:
 # Timing ECO on a routed variant, written as the fill stage of TOP_VARIANT, then the final
 # report and the GDS of that variant
 TOP_ECO_SOURCE ?= base
+# The top's own clock gates and grid need no ECO step (its whole runs met clock slew and IR);
+# the margins and the other steps are the partitions' (mk/flow.mk).
+TOP_ECO_SIZE_CLOCK_GATES ?= 0
+TOP_ECO_CLOCK_CELLS_TO_STRAPS ?= 0
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/qos_top/$(TOP_ECO_SOURCE)
 .PHONY: top-eco
 top-eco:
@@ -57,7 +61,10 @@ top-eco:
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(top_make) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_eco ECO_SDC=$(abspath constraints/qos_top.sdc) \
-	  ECO_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef)
+	  ECO_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) \
+	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
+	  ECO_SIZE_CLOCK_GATES=$(TOP_ECO_SIZE_CLOCK_GATES) ECO_CLOCK_CELLS_TO_STRAPS=$(TOP_ECO_CLOCK_CELLS_TO_STRAPS)
 	test -f $(TOP_RESULTS)/6_1_fill.odb
 	$(top_make) do-6_report do-6_final.sdc do-gds
 

@@ -1,4 +1,9 @@
 # Timing ECO on a routed database, top or partition
+#
+# Optional steps ahead of the repairs, each by a variable set to 1: ECO_SIZE_CLOCK_GATES
+# (icg_sizing.tcl), ECO_PORT_BUFFERS (port_buffers.tcl) and ECO_CLOCK_CELLS_TO_STRAPS
+# (clock_cells_to_straps.tcl). New and changed cells are legalized with every other cell locked,
+# and only their nets are routed again (eco_route.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -46,6 +51,27 @@ foreach inst [$block getInsts] {
 set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY)}]
 if {!$swaps_only} {
   global_route -start_incremental
+}
+# Cells that a step wants moved aside in legalization although unchanged
+set ::eco_unlock {}
+proc eco_step {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) eq "1"}]
+}
+if {!$swaps_only && [eco_step ECO_SIZE_CLOCK_GATES]} {
+  source $::env(FLOW_COMMON)/icg_sizing.tcl
+  set tolerance 5
+  if {[info exists ::env(ICG_TOLERANCE)]} {
+    set tolerance $::env(ICG_TOLERANCE)
+  }
+  size_clock_gates $tolerance
+}
+if {!$swaps_only && [eco_step ECO_PORT_BUFFERS]} {
+  source $::env(FLOW_COMMON)/port_buffers.tcl
+  buffer_bare_inputs
+}
+if {!$swaps_only && [eco_step ECO_CLOCK_CELLS_TO_STRAPS]} {
+  source $::env(FLOW_COMMON)/clock_cells_to_straps.tcl
+  clock_cells_to_straps
 }
 proc faster_flavor {master} {
   if {[regexp {^(.*)_(R|L)$} $master -> stem flavor]} {
@@ -104,6 +130,44 @@ if {!$swaps_only && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_
     unset_dont_touch [get_nets $repair_nets]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
     unset_dont_touch [get_nets *]
+  }
+  # What repair_design leaves over the limit (on the top's routed database it inserted nothing
+  # for a BUFx3 driving 73 um of wire, 401 ps at SS) gets a larger driver of the same flavor,
+  # timed on the extracted wires, which do not change with the driver.
+  set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name limit]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} $master -> size flavor]} {
+      continue
+    }
+    set target [expr {$limit * (1.0 - $slew_margin / 100.0)}]
+    set start [lsearch -exact $buffer_sizes $size]
+    foreach bigger [lrange $buffer_sizes [expr {$start + 1}] end] {
+      if {[get_property $pin slew_max] <= $target} {
+        break
+      }
+      set candidate ${bigger}_ASAP7_75t_$flavor
+      if {[get_lib_cells -quiet */$candidate] eq ""} {
+        continue
+      }
+      replace_cell $cell $candidate
+    }
+    utl::info FLW 319 "Slew: [get_full_name $cell] $master to [get_property $cell ref_name], [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
   }
 }
 
@@ -205,7 +269,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $before $name]
+  if {[dict exists $before $name] && [lsearch -exact $::eco_unlock $name] < 0
       && [flavor_stem [lindex [dict get $before $name] 0]] eq [flavor_stem [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -262,85 +326,71 @@ if {!$swaps_only} {
   global_route -end_incremental -allow_congestion
 }
 
-# Detailed route of the changed nets in a window copy of the block (flow/common/eco_route.tcl).
-# On the whole block, detailed_route runs pin access and a first pass over every gcell however
-# few nets are open: 11 minutes and 20% of the pass in 21 more on the hub. The copy keeps only
-# the cells and wires near the changed nets, and their new wires are appended to this block.
-# A pin that the router finds without access point has its net routed again as well.
-set route_dir $::env(RESULTS_DIR)/eco_route
-file mkdir $route_dir
-set route_nets [dict keys $changed_nets]
-set attempts [expr {[llength $route_nets] ? 3 : 0}]
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  write_db $route_dir/unrouted.odb
-  set file [open $route_dir/nets.txt w]
-  puts $file [join $route_nets \n]
-  close $file
-  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
-  set ::env(ECO_ROUTE_DIR) $route_dir
-  set failed [catch {
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-      [file join [file dirname [file normalize [info script]]] eco_route.tcl] >& $log
-  }]
-  set access {}
-  set stream [open $log]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
-      lappend access $pin_name
-    }
-    if {[regexp {FLW-03|DRT-0199|elapsed time = |DRT-1231|ERROR} $line]} {
-      puts $line
-    }
+# Wires of other nets that reach a changed cell on M1 or through a V1 cut would short with its
+# pins: those nets are routed again too.
+proc wire_on_box {net boxes} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
   }
-  close $stream
-  if {!$failed} {
-    break
-  }
-  set added 0
-  foreach pin_name $access {
-    set net [[$block findITerm $pin_name] getNet]
-    if {[lsearch -exact $route_nets [$net getName]] < 0} {
-      lappend route_nets [$net getName]
-      incr added
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # The route guides bound the wire.
+  set near {}
+  foreach guide [$net getGuides] {
+    set g [$guide getBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$g xMin] <= $x1 && $x0 <= [$g xMax] && [$g yMin] <= $y1 && $y0 <= [$g yMax]} {
+        lappend near $box
       }
     }
   }
-  if {$added == 0 || $attempt == 3} {
-    utl::error FLW 305 "ECO route failed, see $log"
+  set near [lsort -unique $near]
+  if {$near eq {}} {
+    return 0
   }
-  utl::warn FLW 306 "Pins without access point: $access, their nets are routed again"
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      foreach box $near {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
-
-if {$attempts} {
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $route_dir/routed.odb
-set routed_block [[$routed_db getChip] getBlock]
-set stream [open $route_dir/routed.txt]
-set routed_nets [split [string trim [read $stream]] \n]
-close $stream
-foreach name $routed_nets {
-  set source [[$routed_block findNet $name] getWire]
-  if {$source eq "NULL"} {
-    utl::error FLW 307 "ECO route left $name without wires"
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set wire [odb::dbWire_create $net]
-  $wire append $source
-  if {[$wire count] != [$source count]} {
-    utl::error FLW 308 "Wires of $name were not copied"
+set cell_boxes {}
+foreach name $changed_cells {
+  set box [[$block findInst $name] getBBox]
+  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set crossing_nets 0
+if {[llength $cell_boxes]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+      continue
+    }
+    if {[wire_on_box $net $cell_boxes]} {
+      dict set changed_nets [$net getName] $net
+      odb::dbWire_destroy [$net getWire]
+      incr crossing_nets
+    }
   }
 }
-odb::dbDatabase_destroy $routed_db
-}
+utl::info FLW 316 "$crossing_nets more nets have wires on the changed cells and are routed again"
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(FLOW_COMMON)/eco_finish.tcl

@@ -182,6 +182,15 @@ set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
 
+# Clock gates sized to the load that the tree and the leaf splits gave them, and a buffer on
+# each input port that the restitch left bare; the placement below legalizes both.
+source $::env(FLOW_COMMON)/icg_sizing.tcl
+size_clock_gates 5
+estimate_parasitics -placement
+source $::env(FLOW_COMMON)/port_buffers.tcl
+buffer_bare_inputs
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
