@@ -141,9 +141,11 @@ covering run does not exist yet, so nothing about it has been shown.
      - the clocks check at each level, the flat timing run
      - the slice's clocks check passes (port registers 18 ps from the mean);
        the top's clocks check passes on its builds with the trunk (runs:
-       Top clock trunk); the hub's whole run of 2026-12-23 had not reported
-       its clocks check when this row was written; flat timing has not been
-       run on the trunk builds
+       Top clock trunk); the hub's fails on its routed rebuild (128.9 ps at
+       SS) and passed on its ECO database (53.6 ps, with the clock gates
+       sized), whose route failed LVS (runs: ECO on the rebuilt hub); flat
+       timing fails setup at SS by 30.7 ps on the cluster inputs (runs: Flat
+       timing on the top with the clock trunk)
    * - S1
      - A BIST run after ``rst_n`` and before traffic cleared the credit
        counters after the partners had received or handed out their credits,

@@ -189,6 +189,24 @@ produce that figure. The records beside this page give the cause, the fix and th
      - not run
      - not read
      - Stage test of the ECO on a routed partition
+   * - top, trunk5 (third build with the trunk: 48 um segments, rebuilt hub's views), as base
+     - GDS
+     - +4.0 (sign-off, SS)
+     - 0
+     - +11.8 (sign-off, FF)
+     - -
+     - passes (sign-off, 152 of 760 windows)
+     - not read
+     - Flat timing on the top with the clock trunk
+   * - hub, eco (ECO on the rebuilt hub: gates sized, clock cells to straps, new route)
+     - GDS
+     - -3.3 (sign-off, mbist SS)
+     - -
+     - -37.7 (sign-off, FF)
+     - -
+     - fails (29 markers; 395 opens, 16 shorts)
+     - not read
+     - ECO on the rebuilt hub
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
@@ -196,4 +214,5 @@ snoop credit loop was shortened), *Early sign-off on the placed levels*, the pro
 shift and reset checks on the netlists, the testbench's start-up faults in the gate-level
 runs, *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
 flattened netlist), *The hub's mutant draw and five new tests*, *Stage test of the ECO on a routed partition*
-(threshold swaps work, the window route does not finish yet) and *Scan ports in func and mbist*.
+(threshold swaps work, the window route does not finish yet), *Scan ports in func and mbist*,
+*ECO on the rebuilt hub* and *Flat timing on the top with the clock trunk*.

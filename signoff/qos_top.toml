@@ -105,6 +105,14 @@ scheme = "qualified"
 from = ["u_cfg_agent.ack_rdata"]
 reason = "held by the configuration agent while its acknowledge is high; the slave captures it only after the synchronized acknowledge"
 
+# Scan inputs into the partitions, untimed in func and mbist by the SDC's false paths
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_hub.scan_in", "u_slice*.scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data: with scan_en held low in func and mbist no register or output depends on it (make scan-port-proof at every level); shift times it against the tester budget"
+
 # Modes
 [[mode]]
 name = "func"

@@ -27,8 +27,8 @@ routed at the top.
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
-| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt) | whole run (`make hub-signoff`): FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw; the floorplan check now passes |
-| top | clock trunk round the hub with per-slice station taps, clk moved to the north edge above the gap west of the hub (runs: Top clock trunk); its second build routed to GDS on the previous hub views, a third with 48 um trunk segments and the new hub views in progress | second build, physical and timing groups only: setup passes, hold -13.2 ps at FF on 6 endpoints (was -40.6 ps on 374), clocks pass (were 5 slew pins), IR 2.59% VDD and 2.26% VSS (was 18.1%), 26 data pins over the slew limit; DRC, LVS and the functional checks not run on it |
+| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt); an ECO on it (gates sized, clock cells beside the straps, a new route of the changed nets) fixed port skew and IR but left opens and shorts, so the signed-off database stays the routed one (runs: ECO on the rebuilt hub) | whole run (`make hub-signoff`) on the routed database: FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw. On the ECO's database: port skew 53.6 ps and IR 0.45%/0.43% pass, LVS, routing and DRC fail (395 opens, 16 shorts), hold -37.7 ps at FF |
+| top | clock trunk round the hub with per-slice station taps, clk on the north edge above the gap west of the hub (runs: Top clock trunk); third build (48 um trunk segments, the rebuilt hub's views) routed to GDS and taken as base | run with every check but bench, coverage and mutants (their RTL runs stand, commit 90acb20): setup +4.0 ps, hold +11.8 ps, clocks, IR, LVS, DRC (152 of 760 windows, 4,754 s), gate-level simulation and, with the scan inputs listed as static crossings in func and mbist, crossings pass; one data pin over the slew limit (401.0 ps at `wire2235/A`); levels fails on the hub, goals and record on the bench figures this run left out (runs: Flat timing on the top with the clock trunk) |
 
 ## Known weaknesses
 
@@ -37,22 +37,32 @@ routed at the top.
   by clock leaf).
 - The scan shift and reset checks simulate without delays (runs: the project's own scan shift
   and reset checks).
-- The ECO stage on a routed partition (`make hub-eco`, `make slice-eco`) works only as threshold
-  swaps (`ECO_SWAPS_ONLY=1`), which need no routing: on the previous routed hub it mended the hold
-  miss and 5 of 6 slew pins. With new or resized cells its detailed route in a window copy of the
-  block did not finish within 45 minutes (runs: Stage test of the ECO on a routed partition).
+- The ECO stage on a routed partition routes its changed nets with every other net's wires held
+  as special wiring (`flow/common/eco_route.tcl`, rounds in `flow/common/eco_finish.tcl`). On
+  the rebuilt hub the router reported 0 violations, yet sign-off found 16 shorts and 112 spacing
+  markers between rerouted and held wires, and 395 nets of threshold-swapped cells open, whose
+  wires the incremental global route had destroyed. The open nets are now routed too (not run
+  yet); why the router misses held wires is not traced. Threshold swaps alone (`ECO_SWAPS_ONLY=1`)
+  need no routing (runs: ECO on the rebuilt hub; Stage test of the ECO on a routed partition).
 - The top's clock trunk goes round the hub, because global routing put no guide over the hub on
   any layer (cause not found), so the top's clock latency is 550 to 650 ps at SS and the 5%
   derates on it cost the input ports' budgets. The hub's pin padding and the trunk scale
   differently between corners, so the hub sits 15 to 35 ps early at FF (runs: Top clock trunk).
-- The hub's rebuild left more slew misses than before (51 pins at SS, worst 398.9 ps on scan
-  enable pins of VOQ entries) and one scan input without a port buffer (`scan_in[23]`), from the
-  chains stitched again by clock leaf; not traced yet.
-- Flat timing has not been run on the builds with the clock trunk.
+- The hub's rebuild left 51 slew pins at SS (two scan enable nets in `g_slice[1].g_channel[0]`,
+  a BUFx10 driving 93 SE pins at 398.9 ps routed, which global route's repair read as met) and
+  one scan input without a port buffer (the restitch hangs a chain head on the port). The flow's
+  tree stage now sizes the clock gates and buffers bare input ports (`flow/common/post_cts.tcl`,
+  tried on the placed hub only); the scan enable nets are not fixed in the flow.
+- Flat timing counts the port budgets from the top's own registers, as the top's sign-off run
+  does; counted from all registers of the flat netlist (the SDC's mean there) they move 73 ps
+  earlier at SS and 43.5 ps at FF, and hold then fails instead (-31.5 ps at FF). Either way the
+  cluster inputs' window is tight: the top's clock latency of some 600 ps under 5% derates and
+  station taps 34 ps after the slices' mean (runs: Flat timing on the top with the clock trunk).
+- The top's picture is of its second trunk build (`trunk3`), not of the base it now signs off.
 - The duplicates tool finds, in this build's changes, the new filter of scan chain heads in
   `flow/common/check_place.tcl` repeating the shape of the clock-gate filter beside it, and the
   buffer clones of `flow/common/split_leaves.tcl` repeating the SRAM leaf buffer of
-  `flow/common/post_cts.tcl`; neither was refactored.
+  `flow/common/post_cts.tcl`, and in `flow/common/eco.tcl` the reading of the slew report for the driver upsizing repeats that of the swap-only mode; none was refactored.
 - Three of the hub's mutants survive and were judged unobservable by running them, not proved
   (runs: The hub's mutant draw and five new tests).
 - The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
@@ -72,14 +82,14 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
 | setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
 | setup at SS, hub | 0 ps | +19.1 ps routed; hold -0.4 ps at FF on 2 scan links | hub whole run on its rebuild of 2026-12-23 (runs: Hub rebuilt) |
-| setup at SS, top | 0 ps | +24.7 ps (trunk2) in sign-off with the clock trunk, on the previous hub views; -59.3 ps before it | runs: Top clock trunk |
-| hold at FF | 0 ps | slice +8.1 ps, hub -0.4 ps, top -13.2 ps (trunk3; -40.6 ps before the trunk) | runs: Hub rebuilt; Top clock trunk |
+| setup at SS, top | 0 ps | +4.0 ps in sign-off (trunk5, taken as base); -59.3 ps before the trunk | top run of 2026-12-23 with every check but bench, coverage and mutants (runs: Flat timing on the top with the clock trunk) |
+| hold at FF | 0 ps | slice +8.1 ps, hub -0.4 ps, top +11.8 ps (trunk5; -40.6 ps before the trunk) | runs: Hub rebuilt; the top run above |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.77% before); top 2.59% VDD and 2.26% VSS (trunk3; 18.1% before) | runs: Hub rebuilt; Top clock trunk |
-| flat timing across levels | closes in every mode | fails in func and mbist: setup -25.2 ps at SS with the scan ports untimed there (-63.2 ps before), hold -34.0 ps at SS and -48.5 ps at FF; not run on the builds with the clock trunk | `make flat-timing` on the sign-off netlists of 2026-12-22 (runs: Scan ports in func and mbist) |
+| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.43% after the ECO, whose route failed LVS); top passes (trunk5; 18.1% before the trunk) | runs: Hub rebuilt; ECO on the rebuilt hub; the top run above |
+| flat timing across levels | closes in every mode | fails in func and mbist at SS: setup -30.7 ps from `cluster0_req_data[62]` into slice 0; hold +0.6 ps at FF and shift pass | `make flat-timing` on the netlists of the top's trunk5 build, the rebuilt hub and the slice (runs: Flat timing on the top with the clock trunk) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
