@@ -2,88 +2,308 @@
 Fiddlehead-QoS integration notes
 ================================
 
-Fiddlehead-QoS is a hard block that sits between four clusters, four memory
-channels and the home agent of one interconnect half.
-The SoC places two of them. This page gives what the SoC must provide around
-each block and what the block hands over. The behaviour at the ports is in the
-*Fiddlehead-QoS interface* and the design in the *Fiddlehead-QoS
-specification*.
+Fiddlehead-QoS is a hard block between four clusters, four memory channels and
+the home agent of one interconnect half, and the SoC places two of them. These
+notes give what the SoC must provide around each block and what the block hands
+over. The behaviour at the ports is in the *Fiddlehead-QoS interface* and the
+design in the *Fiddlehead-QoS specification*.
+
+Every measured figure below names the run record in ``runs/`` that made it, by
+its title. The block is not signed off. The slice passes its sign-off (*Hub and
+top on the final views*), but the hub and the top do not yet, and flat timing
+across the levels still fails, so every figure of the hub, of the top or of the
+whole block may still move. Figures that include an SRAM rest on its
+typical-only timing view and are estimates.
 
 
-Clocks and resets
-=================
+Clocks
+======
 
-The block needs the two asynchronous clocks of the specification's table under
-*Clocks and modes*: ``clk`` for everything but the register port, and ``hclk``
-for the AHB-Lite slave. ``clk`` enters on the north edge, above the gap
-between the top's west logic and the hub (2.5 um west of the hub's edge).
-In scan shift both clock ports run at 100 MHz.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 12 10 32
 
-Each reset is asserted asynchronously and released synchronously to its own
-clock. The release rules are these:
+   * - Clock
+     - Port
+     - Entry
+     - func, mbist
+     - shift
+     - Inside
+   * - interconnect
+     - ``clk``
+     - north edge, M5, 2.5 um west of the hub's west edge
+     - 900 MHz
+     - 100 MHz
+     - slices, hub, stations, configuration agent, BIST controller
+   * - AHB-Lite
+     - ``hclk``
+     - west edge, M4, between the AHB-Lite pins and ``hresetn``
+     - 300 MHz
+     - 100 MHz
+     - AHB-Lite slave and its side of the crossing
 
-* ``rst_n`` must also reset every link partner of the block: the four
-  clusters, the memory side of the four channels and the home agent. A partner
-  that keeps its credits across our reset would overfill a queue, because the
-  block hands out a full set of credits after every release.
-* A partner may send its first input, a credit included, in cycle *R+2* after
-  the release (see *Hand-out after reset* in the interface). Anything earlier
-  is lost, and a lost credit leaves a link short for good.
-* Register accesses end with ERROR until the crossing has seen the ``clk``
-  side leave reset, a few ``hclk`` cycles after the release. Boot software
-  should poll a register (``DOMAINS`` is a good choice) until it answers OKAY.
-* ``hresetn`` may be applied on its own at any time. It disturbs no traffic and
-  no register.
-* After every memory BIST run, ``rst_n`` must be applied to the block and its
-  link partners before traffic starts.
+The two clocks are asynchronous and meet only in the register crossing. The
+``clk`` pin sits above the gap between the top's west logic and the hub
+(*Top clock trunk*), on a die of 370.2 x 198.2 um (*Top placement with the
+partitions as hardened blocks*). From there a trunk of buffers at most 48 um
+apart runs round the hub, because global routing put no wire over it, with
+taps for the hub, each slice and the top's register groups (*Top clock trunk*).
+
+The port budgets below count from the mean clock arrival at the top's own
+registers, so the SoC should treat the ``clk`` pin as a sink with that
+insertion delay. On the top's third trunk build (trunk5), now its base, in func
+mode and midway between the early and late arrival (*Flat timing on the top
+with the clock trunk*):
+
+=================================== =========== ===========
+Registers                           SS (ps)     FF (ps)
+=================================== =========== ===========
+the top's own, the budget reference 611.5       381.5
+the slices'                         577.6       363.0
+the hub's                           467.6       293.7
+=================================== =========== ===========
+
+The insertion of ``hclk`` has no figure in a run record yet.
 
 
-Port groups and budgets
-=======================
+Resets
+======
 
-Each budget is the part of the ``clk`` or ``hclk`` cycle that the SoC uses
-outside the block, counted from the mean clock arrival at the block's
-registers. For an input it is the time from the clock to the signal at our pin,
-and for an output the time from our pin to the capturing register. The block is
-timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded
-with 4 fF, so the SoC should buffer each pin close to the block. Input minimum
-delays are taken as 0.
+Both resets are active low, asserted asynchronously and released synchronously
+to their own clock. The first register of each is a plain flop, so the release
+must meet the budgets under *Port timing*. Inside they act only on clock edges,
+so each clock must run while its reset is low. ``test_mode`` holds both inactive. The cycle counts that
+follow from the reset tree are in the interface under *Resets* and *Hand-out
+after reset*.
 
-====================================================== ===== =============
-Ports                                                  Edge  Budget
-====================================================== ===== =============
-``cluster<i>_*`` in and out, below slice *i*           south 500 ps
-``mem<c>_valid``, ``mem<c>_data`` out                  north 610 ps
-``mem<c>_credit``, ``mem<c>_rsp_credit`` in            north 500 ps (ours)
-``clk``                                                north
-``home_snp_valid``, ``home_snp_data`` in               west  556 ps
-``home_snp_credit``, ``home_snp_credit_domain`` out    west  500 ps (ours)
-``ahb_*`` in and out, on ``hclk``                      west  1.33 ns
-``mbist_start`` in, ``mbist_done``, ``mbist_fail`` out west  500 ps (ours)
-``scan_*``, ``test_mode``, on the 10 ns shift clock    west  2.0 ns (ours)
-``rst_n``, ``hclk``, ``hresetn``                       west
-====================================================== ===== =============
+``rst_n`` alone
+   ``rst_n`` must also reset every link partner of the block: the four
+   clusters, the memory side of the four channels and the home agent. The block
+   hands out a full set of credits after every release, so a partner that kept
+   its credits would overfill a queue. A partner may send its first input, a
+   credit included, in cycle *R+2* after the release. Anything earlier is lost,
+   and a lost credit leaves a link short for good. Register accesses end with
+   ERROR until the crossing has seen the ``clk`` side leave reset. Boot
+   software should poll a register (``DOMAINS`` is a good choice) until it
+   answers OKAY.
 
-Budgets marked "ours" were set by us where the specification gave none. The
-memory pins sit in four groups above the hub's channel columns, and the cluster
-pins of each slice directly below it.
+``hresetn`` alone
+   ``hresetn`` may be applied on its own at any time. It disturbs no traffic and
+   no register, and an access that was already handed to the crossing is still
+   performed once.
+
+Power-on
+   Both resets must be asserted with both clocks running. The crossing's
+   request registers are cleared only by the handshake that follows ``rst_n``,
+   so ``hresetn`` alone does not make the register port ready. Traffic does not
+   need ``hclk``.
+
+After memory BIST
+   Every BIST run leaves the block in its functional clear with its queues and
+   the links' credits gone, until the next ``rst_n``. So ``rst_n`` must be
+   applied to the block and its link partners after every run before traffic
+   starts. This also holds for a run started by ``mbist_start`` held through
+   ``rst_n``, where the partners have already taken the first few credits of
+   the hand-out.
+
+The project's four-state reset check finds every control output known at the
+depth the interface gives, on the sign-off netlists of all three levels (*Hub
+and top on the final views*). It starts from power-up only, and reset in
+mid-traffic is covered by the testbench's ``reset_clk`` and ``reset_hclk`` runs
+(*Scan shift and reset checks on the routed netlists*).
+
+
+Port timing
+===========
+
+Budgets of the top
+------------------
+
+Each budget is the part of the cycle that the SoC uses outside the block,
+counted from the mean clock arrival at the top's own registers. For an input it
+is the time from the clock to the signal at our pin, and for an output the time
+from our pin to the capturing register. Every input is timed as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF, so the SoC should
+buffer each pin close to the block. Minimum input and output delays are 0.
+
+======================================================= ===== ========= ==========
+Ports, func and mbist                                   Edge  Clock     Budget
+======================================================= ===== ========= ==========
+``cluster<i>_*`` in and out, below slice *i*            south ``clk``   500 ps
+``mem<c>_valid``, ``mem<c>_data`` out                   north ``clk``   610 ps
+``mem<c>_credit``, ``mem<c>_rsp_credit`` in             north ``clk``   500 ps (ours)
+``home_snp_valid``, ``home_snp_data`` in                west  ``clk``   556 ps
+``home_snp_credit``, ``home_snp_credit_domain`` out     west  ``clk``   500 ps (ours)
+``ahb_*`` in and out                                    west  ``hclk``  1.33 ns
+``mbist_start`` in, ``mbist_done``, ``mbist_fail`` out  west  ``clk``   500 ps (ours)
+``rst_n`` in                                            west  ``clk``   500 ps (ours)
+``hresetn`` in                                          west  ``hclk``  1.33 ns (ours)
+``scan_en``, ``test_mode`` in                           west  static    held at 0
+``scan_in``, ``scan_out``                               west            not timed
+======================================================= ===== ========= ==========
+
+Budgets marked "ours" were set by us where the specification gave none.
+``mbist_start`` is sampled by a plain flop on ``clk``, so it must be synchronous
+to ``clk`` like the link inputs. The memory pins sit in four groups above the hub's channel columns, and the cluster
+pins of each slice directly below it. In func and mbist no scan port carries
+data, so paths from ``scan_in`` and to ``scan_out`` are false at every level
+(*Scan ports in func and mbist*). In shift every port of the top has 2.0 ns on
+the 10 ns clocks.
+
+Budgets of the partitions
+-------------------------
+
+The partitions' abstracts are timed to these budgets, which follow from the
+top's. A port at the die edge gets the top's budget plus 30 ps of top-level
+wire, and a port that meets a top station gets 450 ps.
+
+=================================================== =============== ===============
+Ports, func and mbist                               ``qos_slice``   ``qos_hub``
+=================================================== =============== ===============
+cluster ports, in and out                           530 ps
+memory data out                                                     640 ps
+memory credits in                                                   530 ps
+ports through a station (``hub_*``, ``slice_*``,    450 ps          450 ps
+``home_*``)
+``cfg_*``, ``bist_*``, ``rst_n``                    450 ps          450 ps
+=================================================== =============== ===============
+
+The scan ports have 530 ps for the flow's own repair and are false in func and
+mbist once the chains are stitched, and every port has 2.0 ns in shift.
+
+Closure
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Level
+     - Figures
+     - Run record
+   * - slice
+     - setup +49.9 ps at SS, hold +8.1 ps at FF, port skew 17.8 ps
+     - *Scan ports in func and mbist*
+   * - hub
+     - setup +19.1 ps at SS, hold -0.4 ps at FF on 2 scan links, port skew
+       128.9 ps at SS on 780 registers against at most 55.6 ps
+     - *Hub rebuilt: staging SRAMs, clock leaves and routing layers*
+   * - hub, ECO
+     - port skew 53.6 ps, but its route left opens and shorts, so the
+       signed-off database stays the routed one
+     - *ECO on the rebuilt hub: clock gates, scan enable, port buffer, clock
+       cells and the route*
+   * - top
+     - setup +4.0 ps at SS, hold +11.8 ps at FF, with the partitions as
+       timing views
+     - *Runs* (row trunk5) and *Flat timing on the top with the clock trunk*
+   * - flat
+     - func and mbist at SS: setup -30.7 ps from ``cluster0_req_data[62]``
+       into ``u_slice0``. Hold +0.6 ps at FF, shift passes.
+     - *Flat timing on the top with the clock trunk*
+
+The cluster inputs have the least room. Flat timing misses on them by 30.7 ps
+where the top's run through the slice's timing view reads +4.0 ps, so the view
+is optimistic on this path by at least 35 ps at SS. Most of the miss comes from
+the 5% derates on some 600 ps of clock latency and from the top's registers
+sitting 34 ps after the slices' mean (*Flat timing on the top with the clock
+trunk*). The SoC should not count on any margin at the cluster inputs until
+flat timing closes.
 
 
 Power
 =====
 
 The block has one supply, ``VDD`` with ground ``VSS``, and no power domains.
-Its supply mesh runs on M8 and M9 across the whole die, the keep-out included,
-and its supply pins are the M9 straps, where the SoC's grid joins it. Static IR drop is limited by the specification to 3% per rail, with
-1.2 mW taken for every SRAM at full activity. We split it as 2% for the top
-level and 1% for each partition, because the drops of the levels add.
+Its mesh runs on M8 (horizontal) and M9 (vertical) across the whole die, the
+keep-out included, with straps 1.6 um wide at a pitch of 7.2 um (*Top clock
+trunk*). The supply pins are the M9 straps, where the SoC's grid joins it.
+Below the mesh the top has straps on M5 to M7, which pick up the slices' supply
+pins on M5 and the hub's on M6.
+
+Static IR drop is limited to 3% per rail, with 1.2 mW taken for every SRAM at
+full activity. The drops of the levels add, so we share the limit out as 2% for
+the top and 1% for each partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - Level
+     - Limit
+     - Worst drop
+     - Run record
+   * - slice
+     - 1%
+     - 0.77%
+     - *Routed slice and hub*
+   * - hub
+     - 1%
+     - 1.16% on VSS, VDD passes
+     - *Hub rebuilt: staging SRAMs, clock leaves and routing layers*
+   * - hub, ECO
+     - 1%
+     - 0.45% on VDD, 0.43% on VSS, on a database that failed LVS
+     - *ECO on the rebuilt hub: clock gates, scan enable, port buffer, clock
+       cells and the route*
+   * - top, trunk3
+     - 2%
+     - 2.59% on VDD, 2.26% on VSS, before the last grid changes
+     - *Top clock trunk*
+   * - top, base build
+     - 2%
+     - not yet in a run record
+     -
+
+The slice draws 30.0 mW at the activity of the testbench's workload run, as its
+sign-off run recorded it (*Hub and top on the final views*). The power of the
+hub and of the whole block is not yet measured.
+
+
+Keep-out
+========
 
 The 30 x 30 um keep-out at the northeast corner is left for the SoC's thermal
-and process monitor. It holds no cells of ours and no metal of M1 to M6.
+and process monitor. It holds no cells of ours, and routing is blocked in it
+on M1 to M6. The floorplan check found both on the routed top of the build of
+2026-12-22 (*Hub and top on the final views*). Top-level wires on M7 and the
+supply straps on M7 to M9 may cross the keep-out.
 
 
-DFT
-===
+Memory BIST
+===========
+
+A run tests all 18 SRAMs with March C- and is meant for the time after
+``rst_n`` and before traffic:
+
+1. Release ``rst_n`` with the link partners in reset alongside.
+2. Start the run with a write of 1 to ``BIST_CTRL`` bit 0, or with a rising edge
+   of ``mbist_start``. A tester can simply hold ``mbist_start`` high through
+   ``rst_n``, which starts exactly one run after the release.
+3. Wait for ``mbist_done``, or poll ``BIST_STATUS``. ``mbist_fail`` is valid
+   beside it, and ``BIST_RESULT`` then gives a fail bit for every macro.
+4. Apply ``rst_n`` to the block and its partners before traffic.
+
+The cycle counts are in the interface. The result bits map to the macros and
+their collars as follows.
+
+=========== ================================================ ==================================
+Result bit  Macro instance                                   Collar instance
+=========== ================================================ ==================================
+``4*i+b``   ``u_slice<i>.u_bank<b>.u_macro`` (128x64)        ``u_slice<i>.u_collar<b>``
+16          ``u_hub.u_staging.g_bank[0].u_stage.u_macro``    ``u_hub.u_staging.g_bank[0].u_collar``
+17          ``u_hub.u_staging.g_bank[1].u_stage.u_macro``    ``u_hub.u_staging.g_bank[1].u_collar``
+=========== ================================================ ==================================
+
+Slice *i* is 0 to 3 and bank *b* is 0 to 3, so bit 6 is bank 2 of slice 1.
+Staging SRAM 0 holds domains 0 to 3 and SRAM 1 domains 4 to 7. The register
+port keeps working during the run. The testbench's bist run, with a stuck-at
+cell armed in one macro, passes on the synthesized netlists of both partitions
+and on the slice's final one (*The bist run's stuck-at cell at gate level*).
+
+
+Scan
+====
 
 Every flop is a scan flop. There are three modes:
 
@@ -95,64 +315,74 @@ mbist    0             0              memory BIST at speed on ``clk``
 shift    1             1              scan load and unload at 100 MHz on both clocks
 ======== ============= ============== ==============================================
 
-``test_mode`` holds every functional reset inactive and enables every clock
-gate. The 136
-chains are each at most 300 flops long: 20 per slice, 48 in the hub, 7 on
-``clk`` in the top and 1 on ``hclk``, mapped to ``scan_in`` and ``scan_out`` as
-given in the interface. Every scan flop passes its inverted output on, so the
-data inverts at each stage.
+``test_mode`` holds every functional reset inactive and opens every clock gate.
+The 136 chains map to ``scan_in`` and ``scan_out`` as given in the interface.
+Each link runs from a flop's inverted output to the next flop's scan input, so
+the data inverts at every stage, and the chain map gives each chain's flops in
+shift order.
 
-The flow writes the chain map of each level (the flops of every chain in shift
-order) and the pin order of each level as hand-off files.
+=============== ====== ============================ ==========================================================
+Level           Chains Flops a chain                Run record
+=============== ====== ============================ ==========================================================
+each slice      20     255, one chain 256           *Scan shift and reset checks on the routed netlists*
+hub             48     at most 267                  *Hub scan chains stitched again by clock leaf*
+top on ``clk``  7      181                          *Scan shift and reset checks on the routed netlists*
+top on ``hclk`` 1      153                          *Scan shift and reset checks on the routed netlists*
+=============== ====== ============================ ==========================================================
 
-
-Memory BIST
-===========
-
-A run tests all 18 SRAMs with March C- and is meant for the time after
-``rst_n`` and before traffic. It is started by a write of 1 to ``BIST_CTRL``
-bit 0 or by a rising edge of ``mbist_start``. A tester can simply hold
-``mbist_start`` high through ``rst_n``, which starts exactly one run after the
-release. ``mbist_done`` rises at the end of the run, with ``mbist_fail`` valid
-beside it, and ``BIST_RESULT`` then gives a fail bit for every macro. The cycle
-counts are in the interface.
-
-The result bits map to the macros and their collars as follows.
-
-=========== ================================================ ==================================
-Result bit  Macro instance                                   Collar instance
-=========== ================================================ ==================================
-``4*i+b``   ``u_slice<i>.u_bank<b>.u_macro`` (128x64)        ``u_slice<i>.u_collar<b>``
-16          ``u_hub.u_staging.g_bank[0].u_stage.u_macro``    ``u_hub.u_staging.g_bank[0].u_collar``
-17          ``u_hub.u_staging.g_bank[1].u_stage.u_macro``    ``u_hub.u_staging.g_bank[1].u_collar``
-=========== ================================================ ==================================
-
-Slice *i* is 0 to 3 and bank *b* is 0 to 3, so bit 6 is bank 2 of slice 1. Staging SRAM 0
-holds domains 0 to 3 and SRAM 1 domains 4 to 7.
-
-The block stays in its functional clear from the start of a run until the next
-``rst_n``, so traffic needs ``rst_n`` for the block and its partners after
-every run, as above. The register port keeps working during the run.
+A load of the longest chain takes 267 shift cycles, 2.67 us at 100 MHz. The
+project's scan shift check, which shifts a pattern through every chain of the
+routed top with the partitions' netlists inside, passes on all 136 chains
+(*Hub and top on the final views*). With ``scan_en`` and ``test_mode`` low, no
+register or output depends on a scan input (*Scan ports in func and mbist*).
+Only shift is a timed mode. Capture cycles are neither timed nor simulated yet
+(*Scan shift and reset checks on the routed netlists*).
 
 
 Hand-off views
 ==============
 
-``make handoff`` gathers these views of each level (``qos_slice``, ``qos_hub``
-and ``qos_top``) into ``build/handoff`` once ``make signoff`` has built them:
+``make handoff`` gathers these views into ``build/handoff`` once
+``make signoff`` has built them:
 
-=============== =================================================================
+=============== ==========================================================================
 View            Contents
-=============== =================================================================
-GDS             the layout, with the placed partitions inside the top
-LEF             the abstract with pins, obstructions and supply pins
-Liberty         timing views at the slow and fast corners, each written alone
-netlist         the final gate-level Verilog
-SPEF            the extracted parasitics at each corner
-SDC             the constraints of each mode (func, shift and mbist)
-scan chain map  the flops of every chain in shift order
-pin order       the placement of every pin
-=============== =================================================================
+=============== ==========================================================================
+GDS             ``qos_top`` with the placed partitions, and each partition alone
+LEF             abstracts of ``qos_slice`` and ``qos_hub`` with pins, obstructions and
+                supply pins
+Liberty         timing views of ``qos_slice`` and ``qos_hub`` at the slow, typical and
+                fast corners
+netlist         the final gate-level Verilog of every level
+SPEF            the extracted parasitics of every level at each corner
+SDC             the constraints that sign-off timed, one file per level, mode and corner
+pin order       every port of every level with its edge, layer and position, from the
+                routed database (``scripts/write_pin_order.tcl``)
+BIST map        the 18 macros with their instance path, level, collar and result bit
+                at ``BIST_RESULT``, traced in the netlists (``scripts/write_bist_map.py``)
+scan chain map  every chain of every level with its clock, length, first and last flop
+                and ports, traced in the netlists (``scripts/write_scan_map.py``)
+=============== ==========================================================================
 
-The SRAMs have only a typical timing view, so every timing figure that includes
-them is an estimate.
+Each generated file names the script that wrote it in its first line, and each
+script fails when the netlist does not match what it maps. A LEF and a Liberty
+view of ``qos_top`` itself are not written yet, so the SoC cannot yet place the
+block as an abstract.
+
+
+Tool versions
+=============
+
+The installed tools report these versions. The run records do not name the
+version that made each figure.
+
+==================== ============================================
+Tool                 Version
+==================== ============================================
+OpenROAD             26Q2
+Yosys                0.69+post (git sha1 v0.69)
+Verilator            5.046 2026-02-28
+Icarus Verilog       13.0 (stable)
+KLayout              0.30.8
+``signoff``          1.6d
+==================== ============================================

@@ -6,7 +6,7 @@ SLICE_FINAL = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/base
 HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/base
 TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/base
 
-.PHONY: signoff signoff-partitions signoff-top signoff-checks handoff
+.PHONY: signoff signoff-partitions signoff-top signoff-checks
 
 signoff: signoff-partitions signoff-top signoff-checks
 
@@ -54,25 +54,3 @@ signoff-checks:
 	$(MAKE) --no-print-directory scan-port-proof PROOF_DESIGN=qos_slice
 	$(MAKE) --no-print-directory scan-port-proof PROOF_DESIGN=qos_hub
 	$(MAKE) --no-print-directory flat-timing
-
-# Hand-off views of every level, gathered from the flow and the sign-off runs
-HANDOFF = $(BUILD)/handoff
-handoff:
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/maps
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/gds/qos_top.gds
-	cp $(SLICE_FINAL)/6_final.gds $(HANDOFF)/gds/qos_slice.gds
-	cp $(HUB_FINAL)/6_final.gds $(HANDOFF)/gds/qos_hub.gds
-	cp $(BUILD)/partitions/*.lef $(HANDOFF)/lef/
-	cp $(BUILD)/partitions/*.lib $(HANDOFF)/lib/
-	for level in qos_top qos_slice qos_hub; do \
-	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
-	  for corner in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	    cp $$corner $(HANDOFF)/spef/$${level}_$$(basename $$corner) || exit 1; \
-	  done; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cp $(SLICE_FINAL)/scan_chains.txt $(HANDOFF)/maps/qos_slice_scan_chains.txt
-	cp $(HUB_FINAL)/scan_chains.txt $(HANDOFF)/maps/qos_hub_scan_chains.txt
-	cp $(TOP_FINAL)/scan_chains.txt $(HANDOFF)/maps/qos_top_scan_chains.txt
-	ls -R $(HANDOFF)

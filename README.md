@@ -107,7 +107,7 @@ models only, Debian's `rumur` package.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make doc` | the documents in `doc/` |
 | `make signoff` | every level from RTL to GDS, the sign-off command at each level, and the project's own checks (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the scan maps of every level, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff` |
 
 ## Layout of the repository
 
