@@ -1,67 +1,37 @@
 # qos_hub on the ORFS flow, ASAP7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export FLOW_DESIGN = $(PROJECT_ROOT)/flow/qos_hub
-
-export PLATFORM = asap7
 export DESIGN_NAME = qos_hub
+
+include $(PROJECT_ROOT)/flow/common/partition.mk
 
 # Sources and constraints
 export VERILOG_FILES ?= $(filter-out %/qos_top.v %/qos_slice%.v,$(wildcard $(PROJECT_ROOT)/rtl/qos_*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/qos_hub.sdc
-export PARTITION_SDC = $(SDC_FILE)
-export FLOW_FREE_SCAN = 1
 
 # Staging SRAMs
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-export GDS_ALLOW_EMPTY = fake.*
-
-# Corners: slow for synthesis, slow and fast for repair
-export CORNER = WC
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/set_rc.tcl
-
-# Synthesis for speed at 900 MHz
-export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan: core of 284.58 x 52.65 um (195 rows). The placed cells and SRAMs at DOMAINS 8
 # take 7,771 um2, which is 51.9% of it. The width stays, since the keep-out limits it at the top.
 export DIE_AREA = 0 0 286.74 54.81
 export CORE_AREA = 1.08 1.08 285.66 53.73
-export FOOTPRINT_TCL = $(FLOW_DESIGN)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DESIGN)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
-export PDN_TCL = $(FLOW_DESIGN)/pdn.tcl
 
 # Placement and scan
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export SCAN_CHAINS = 48
 export SCAN_PORT_EDGE = west
 # Chains again by clock leaf after the tree, which halves the hold buffers on scan links
 export SCAN_RESTITCH = 1
 
-# Clock tree, then repair against the built tree
-# Level balancing puts the gated branches at the depth of the free ones, which cuts the hold
-# buffers between them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+# Clock tree
 # The builder's H-trees under the VOQ entries' clock gates left leaves up to 110 um wide, and
 # 29 clock pins over the 60 ps slew limit at TT (70.7 ps) in the hub's whole sign-off run.
 # Cluster size and diameter did not change those leaves, so they are split after the tree
 # (flow/common/split_leaves.tcl). On the placed hub of that build this took the estimated
 # worst clock slew at TT from 66.5 to 24.4 ps, with 379 clones.
 export CTS_LEAF_SPAN = 40
-export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 # Hold margin 10 ps: with the chains by clock leaf, no link inside a leaf is below 10 ps, and
 # the margin at 15 ps put buffers on 1,200 of them and on 640 more functional endpoints
 # (runs/hub_scan_reorder.rst). Flat timing reads hold inside a block a few ps worse.
@@ -73,7 +43,6 @@ export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 20
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export MAX_ROUTING_LAYER = M6
 # The hub's detailed route took 2 h 43 min on 23,808 markers in its first pass, most of them
 # end-of-line keep-outs, rechecks and shorts on M2 and spacing on M3 and M4, while global route

@@ -1,61 +1,30 @@
 # qos_slice on the ORFS flow, ASAP7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export FLOW_DESIGN = $(PROJECT_ROOT)/flow/qos_slice
-
-export PLATFORM = asap7
 export DESIGN_NAME = qos_slice
+
+include $(PROJECT_ROOT)/flow/common/partition.mk
 
 # Sources and constraints
 export VERILOG_FILES ?= $(filter-out %/qos_top.v %/qos_hub%.v,$(wildcard $(PROJECT_ROOT)/rtl/qos_*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/qos_slice.sdc
-export PARTITION_SDC = $(SDC_FILE)
-export FLOW_FREE_SCAN = 1
 
 # Parking banks
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export GDS_ALLOW_EMPTY = fake.*
-
-# Corners: slow for synthesis, slow and fast for repair
-export CORNER = WC
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/set_rc.tcl
-
-# Synthesis for speed at 900 MHz
-export ASAP7_USE_VT = LVT RVT SLVT
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Floorplan: core of 85.752 x 123.39 um (1588 sites by 457 rows). The placed cells and banks
 # at DOMAINS 8 take 5,506 um2, which is 52% of it.
 export DIE_AREA = 0 0 87.912 125.55
 export CORE_AREA = 1.08 1.08 86.832 124.47
-export FOOTPRINT_TCL = $(FLOW_DESIGN)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DESIGN)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
-export PDN_TCL = $(FLOW_DESIGN)/pdn.tcl
 
 # Placement and scan
-export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/post_global_place.tcl
 export SCAN_CHAINS = 20
 export SCAN_PORT_EDGE = north
 
-# Clock tree, then repair against the built tree
-# Level balancing puts the gated branches at the depth of the free ones, which cuts the hold
-# buffers between them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
-export PRE_CTS_TCL = $(FLOW_COMMON)/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+# Clock tree
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
 export MAX_ROUTING_LAYER = M5

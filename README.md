@@ -65,8 +65,10 @@ routed at the top.
   `flow/common/post_cts.tcl`, and in `flow/common/eco.tcl` the reading of the slew report for the driver upsizing repeats that of the swap-only mode; none was refactored.
 - Three of the hub's mutants survive and were judged unobservable by running them, not proved
   (runs: The hub's mutant draw and five new tests).
-- The partitions' flow settings repeat each other in `flow/qos_slice/config.mk` and
-  `flow/qos_hub/config.mk`, and several modules give `DOMAINS` its default each.
+- Several modules give `DOMAINS` its default each. The partitions' `VERILOG_FILES` filters
+  (`%/qos_hub%.v`, `%/qos_slice%.v`) carry a second `%`, which make reads as a literal, so each
+  partition's synthesis also reads the other partition's files; synthesis keeps only the named
+  top's hierarchy, and the filter is left as it is, since the partitions' builds were made with it.
 
 ## Targets and results
 
