@@ -64,6 +64,9 @@ ECO_HOLD_MARGIN ?= 5
 ECO_SETUP_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 10
 ECO_SWAPS_ONLY ?= 0
+# 1 routes the changed nets alone, with every other wire held; 0 routes the whole block
+# (flow/common/eco_route.tcl)
+ECO_ROUTE_HELD ?= 1
 # Steps ahead of the repairs (flow/common/eco.tcl); each leaves alone what needs no change.
 ECO_SIZE_CLOCK_GATES ?= 1
 ECO_PORT_BUFFERS ?= 1
@@ -78,7 +81,7 @@ partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SO
 	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) \
 	  ECO_SIZE_CLOCK_GATES=$(ECO_SIZE_CLOCK_GATES) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
-	  ECO_CLOCK_CELLS_TO_STRAPS=$(ECO_CLOCK_CELLS_TO_STRAPS) && \
+	  ECO_CLOCK_CELLS_TO_STRAPS=$(ECO_CLOCK_CELLS_TO_STRAPS) ECO_ROUTE_HELD=$(ECO_ROUTE_HELD) && \
 	test -f $$target/6_1_fill.odb && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
 .PHONY: slice-eco hub-eco
@@ -89,7 +92,7 @@ hub-eco:
 # The route and the end of an ECO again, on the block that an ECO of ECO_VARIANT left before
 # routing (flow/common/eco_finish.tcl)
 partition_eco_resume = $(call flow_make,$(1),$(ECO_VARIANT)) run RUN_SCRIPT=$(abspath flow/common/eco_finish.tcl) \
-	  RUN_LOG_NAME_STEM=6_eco_resume ECO_RESUME=1 && \
+	  RUN_LOG_NAME_STEM=6_eco_resume ECO_RESUME=1 ECO_ROUTE_HELD=$(ECO_ROUTE_HELD) && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
 .PHONY: slice-eco-resume hub-eco-resume
 slice-eco-resume:

@@ -207,6 +207,15 @@ produce that figure. The records beside this page give the cause, the fix and th
      - fails (29 markers; 395 opens, 16 shorts)
      - not read
      - ECO on the rebuilt hub
+   * - top, eco7 (ECO on base: slew driver BUFx3 to BUFx8, whole-block route)
+     - GDS
+     - +3.9 (sign-off, SS)
+     - 0
+     - +11.6 (sign-off, FF)
+     - -
+     - see the record
+     - not read
+     - ECO stage: held wires with their patches, budgets read again, and the top's slew pin
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
@@ -215,4 +224,5 @@ shift and reset checks on the netlists, the testbench's start-up faults in the g
 runs, *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
 flattened netlist), *The hub's mutant draw and five new tests*, *Stage test of the ECO on a routed partition*
 (threshold swaps work, the window route does not finish yet), *Scan ports in func and mbist*,
-*ECO on the rebuilt hub* and *Flat timing on the top with the clock trunk*.
+*ECO on the rebuilt hub*, *Flat timing on the top with the clock trunk* and *ECO stage: held
+wires with their patches, budgets read again, and the top's slew pin*.

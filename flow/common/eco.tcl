@@ -73,6 +73,23 @@ if {!$swaps_only && [eco_step ECO_CLOCK_CELLS_TO_STRAPS]} {
   source $::env(FLOW_COMMON)/clock_cells_to_straps.tcl
   clock_cells_to_straps
 }
+
+# Port budgets and parasitics again after the clock steps
+# The SDC counts the port budgets from the register nearest the mean clock arrival, which the
+# gate sizing moves: read once, the hub's ECO mended hold against the old reference and left
+# -37.7 ps at FF on 295 port endpoints. A resized cell also loses the parasitics of its nets,
+# and the ECO then read its scan enable nets as met (40 SE pins at 432 ps in sign-off). The
+# extracted wires come back over an estimate, which new nets and repairs keep.
+if {!$swaps_only} {
+  read_sdc $::env(ECO_SDC)
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
 proc faster_flavor {master} {
   if {[regexp {^(.*)_(R|L)$} $master -> stem flavor]} {
     return [expr {$flavor eq "R" ? "${stem}_L" : "${stem}_SL"}]
@@ -105,7 +122,7 @@ if {$swaps_only} {
         replace_cell $cell $master
         break
       }
-      utl::info FLW 311 "Slew swap [get_full_name $cell] $master to $faster, [get_full_name $pin] [format %.1f [get_property $pin slew_max]]"
+      utl::info FLW 331 "Slew swap [get_full_name $cell] $master to $faster, [get_full_name $pin] [format %.1f [get_property $pin slew_max]]"
     }
   }
 }
@@ -192,6 +209,20 @@ proc setup_kept {inst guard} {
   }
   return 1
 }
+# A slower flavor drives its net more slowly too: a flop taken to R on a long scan link left
+# an SI pin at 466.6 ps in the hub's second ECO. The loads keep the slew margin.
+set max_slew [expr {[info exists ::env(ECO_MAX_SLEW_PS)] ? $::env(ECO_MAX_SLEW_PS) : 320}]
+proc slew_kept {inst limit} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set swaps 0
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -219,7 +250,8 @@ foreach endpoint $endpoints {
       }
       replace_cell [get_cells $cell] $slower
       set new_slack [hold_slack $endpoint]
-      if {$new_slack > $best_slack + 0.5 && [setup_kept [get_cells $cell] 20]} {
+      if {$new_slack > $best_slack + 0.5 && [setup_kept [get_cells $cell] 20]
+          && [slew_kept [get_cells $cell] [expr {$max_slew * (1.0 - $slew_margin / 100.0)}]]} {
         set best [list $cell $master $slower]
         set best_slack $new_slack
       }
@@ -326,8 +358,65 @@ if {!$swaps_only} {
   global_route -end_incremental -allow_congestion
 }
 
-# Wires of other nets that reach a changed cell on M1 or through a V1 cut would short with its
-# pins: those nets are routed again too.
+# The end of the incremental global route also destroys the wires of nets whose pins kept their
+# place, those of threshold-swapped cells (320 nets in the hub's second ECO). Their wires come
+# back from the source database, so that only what changed is routed.
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $::env(ECO_ODB)
+set source_block [[$source_db getChip] getBlock]
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  set source_net [$source_block findNet [$net getName]]
+  if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [odb::dbWire_create $net]
+  $wire append [$source_net getWire]
+  if {[$wire length] != [[$source_net getWire] length]} {
+    utl::error FLW 329 "Wires of [$net getName] were not restored"
+  }
+  incr restored
+}
+odb::dbDatabase_destroy $source_db
+utl::info FLW 328 "$restored nets of unchanged pins have their wires back"
+
+# Wires of other nets over a changed cell, on a layer that its pins or obstructions use, would
+# short with it: those nets are routed again too. The larger clock gates have CLK and
+# obstructions on M2, and wires that crossed an ICGx1 shorted with its ICGx2 (hub ECO of
+# 2026-12-23), where an M1 check alone saw nothing.
+proc master_layers {master} {
+  set layers {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+proc shape_layers {shape} {
+  if {[$shape isVia]} {
+    if {[$shape getType] == $odb::dbShape_TECH_VIA} {
+      set via [$shape getTechVia]
+    } else {
+      set via [$shape getVia]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$shape getTechLayer] getName]]
+}
+source $::env(FLOW_COMMON)/wire_shapes.tcl
 proc wire_on_box {net boxes} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -352,21 +441,26 @@ proc wire_on_box {net boxes} {
   $itr begin $wire
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
+  set boxes {}
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
-          continue
-        }
-      } elseif {[[$shape getTechLayer] getName] ne "M1"} {
-        continue
-      }
-      foreach box $near {
-        lassign $box x0 y0 x1 y1
-        if {[$shape xMin] < $x1 && $x0 < [$shape xMax] && [$shape yMin] < $y1 && $y0 < [$shape yMax]} {
-          return 1
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [shape_layers $shape]]
+    }
+  }
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    lappend boxes [list $x0 $y0 $x1 $y1 [list [$layer getName]]]
+  }
+  foreach shape $boxes {
+    lassign $shape sx0 sy0 sx1 sy1 shape_layers
+    foreach box $near {
+      lassign $box x0 y0 x1 y1 layers
+      if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+        foreach layer $shape_layers {
+          if {[lsearch -exact $layers $layer] >= 0} {
+            return 1
+          }
         }
       }
     }
@@ -375,8 +469,14 @@ proc wire_on_box {net boxes} {
 }
 set cell_boxes {}
 foreach name $changed_cells {
-  set box [[$block findInst $name] getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  # Widened by 0.1 um, about two M2 spacings, since a held wire that merely comes close is not
+  # checked against the cell either.
+  set margin [expr {[$block getDbUnitsPerMicron] / 10}]
+  lappend cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] \
+                        [master_layers [$inst getMaster]]]
 }
 set crossing_nets 0
 if {[llength $cell_boxes]} {

@@ -14,10 +14,11 @@ if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"} {
   utl::info FLW 318 "ECO resumed on [dict size $changed_nets] nets"
 }
 
-# Detailed route of the changed nets alone (flow/common/eco_route.tcl), with every other net's
-# wires held as fixed shapes. A pin that the router finds without access point has its net
-# routed again as well.
+# Detailed route (flow/common/eco_route.tcl) in a session of its own, on the whole block or, with
+# ECO_ROUTE_HELD=1, on the changed nets alone. A pin that the router finds without access point
+# (DRT-1231) has its net's wires destroyed, and the route runs again.
 set route_dir $::env(RESULTS_DIR)/eco_route
+set held [expr {[info exists ::env(ECO_ROUTE_HELD)] && $::env(ECO_ROUTE_HELD) eq "1"}]
 file mkdir $route_dir
 set ::env(ECO_ROUTE_DIR) $route_dir
 
@@ -68,7 +69,8 @@ foreach net [$block getNets] {
 }
 set route_nets [dict keys $changed_nets]
 utl::info FLW 320 "ECO route: [llength $route_nets] nets without wires"
-set rounds [expr {[llength $route_nets] ? 4 : 0}]
+set rounds [expr {[llength $route_nets] || !$held ? 4 : 0}]
+file delete $::env(RESULTS_DIR)/6_1_fill.odb
 for {set round 1} {$round <= $rounds} {incr round} {
   write_db $route_dir/unrouted.odb
   set file [open $route_dir/nets.txt w]
@@ -91,8 +93,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   close $stream
-  set copied [copy_routed_wires $block $route_dir]
-  utl::info FLW 317 "ECO route round $round: [llength $route_nets] nets, $copied routed back"
+  if {$held} {
+    set copied [copy_routed_wires $block $route_dir]
+    utl::info FLW 317 "ECO route round $round: [llength $route_nets] nets, $copied routed back"
+  } else {
+    utl::info FLW 317 "ECO route round $round: [llength $route_nets] nets without wires, failed $failed"
+  }
   if {!$failed} {
     break
   }
@@ -103,7 +109,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend next [[$iterm getNet] getName]
     }
   }
-  if {[file exists $route_dir/drc.rpt]} {
+  # On the whole block, only pins without access are mended here; other markers end the ECO.
+  if {$held && [file exists $route_dir/drc.rpt]} {
     set stream [open $route_dir/drc.rpt]
     foreach line [split [read $stream] \n] {
       if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
@@ -135,7 +142,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   utl::warn FLW 306 "ECO route round $round left violations: [llength $next] nets routed again"
-  set route_nets $next
+  if {$held} {
+    set route_nets $next
+  } else {
+    set route_nets [lsort -unique [concat $route_nets $next]]
+  }
+}
+if {!$held} {
+  if {![file exists $::env(RESULTS_DIR)/6_1_fill.odb]} {
+    utl::error FLW 330 "ECO route wrote no database of the fill stage"
+  }
+  return
 }
 
 # Fill and supplies

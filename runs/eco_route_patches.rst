@@ -1,0 +1,74 @@
+ECO stage: held wires with their patches, budgets read again, and the top's slew pin
+====================================================================================
+
+The hub's first ECO (*ECO on the rebuilt hub*) fixed port skew and IR, but its sign-off run
+found 16 shorts, 112 spacing and end-of-line markers, hold at -37.7 ps on 295 port endpoints and
+40 SE pins over the slew limit, none of which the ECO's own route and timing had reported. Each
+was traced on that run's reports and databases, and the ECO stage was changed at its cause. The
+stage then ran on the top's base build (variant ``eco7``) and on the routed hub again.
+
+Causes
+------
+
+Shorts and spacing. The held nets' wires are turned into special wiring for the route
+(``eco_route.tcl``). Their shapes were read with ``dbWirePathItr``, which skips the patches
+(``RECT``) that the detailed router adds for minimum area and end of line; OpenDB's own comment
+says it hides them. The routed hub has 95,493 patches on its 42,594 routed nets (read from the
+wire encoding in an OpenROAD session, and checked against the ``RECT`` entries of
+``6_final.def`` for net ``_00000_``). The router could not see them, so it routed new wires
+against them. A second class came from cells that the ECO resized: the larger clock gates have
+CLK and obstructions on M2, and the check for held wires over a changed cell looked at M1 and V1
+alone, so held M2 wires crossed the new ICGx2 to ICGx4. The router checks nothing between two
+fixed shapes, so neither class shows in its own count. Of the 42 listed markers of the first
+ECO's routing check, 30 lie within 10 um of a changed cell.
+
+Hold on the ports. The SDC counts the port budgets from the register nearest the mean clock
+arrival (``at_mean_arrival``), chosen when the SDC is read. The ECO read it once, before the gate
+sizing moved that mean, and mended hold against the old reference. Reading the SDC again after
+the clock steps, in the hub's second ECO, gave a worst hold slack of -32.2 ps there, close to
+what sign-off found on the first ECO, where the ECO had ended at +5.05 ps against the old
+reference. A session of this record showed that reading the SDC again replaces each port's
+delays rather than adding a second set.
+
+Slew on the SE pins. Resizing a cell drops the parasitics of its nets, and OpenSTA then takes
+the wire load model, so the scan enable net of the resized gates read as met in the ECO and at
+432.3 ps in sign-off.
+
+Changes
+-------
+
+* ``wire_shapes.tcl`` reads the patches from the wire's encoding (opcode 14, four offsets from
+  the point before it, on the layer of that point), since Tcl has no ``dbWireShapeItr``. The held
+  wiring and the check for wires over changed cells both include them.
+* The check for held wires over a changed cell covers every layer that the cell's pins or
+  obstructions use, and a box 0.1 um wider than the cell.
+* After the clock steps, ``eco.tcl`` reads the SDC again, estimates every net from placement and
+  reads the extracted SPEF over that estimate, so repairs see the new reference and the real
+  wires, and the nets they change get an estimate rather than a wire load.
+* The end of the incremental global route destroyed the wires of nets whose pins did not move
+  (those of threshold-swapped cells, 320 nets on the hub). They are now copied back from the
+  source database, so the route covers only what changed (676 nets on the hub instead of 986).
+* A hold swap is kept only if every load of the swapped cell stays 10% under the 320 ps slew
+  limit (``ECO_MAX_SLEW_PS``). Added after the hub's runs below, in which an SI pin ended at
+  466.6 ps in the ECO's own report after the hold repair; not run yet.
+* The route runs either with the other wires held (``ECO_ROUTE_HELD=1``, the default) or on the
+  whole block (``ECO_ROUTE_HELD=0``), where the router checks every wire. A pin without access
+  point (DRT-1231) has its net's wires destroyed and the route runs again.
+
+The top's slew pin
+------------------
+
+``make top-eco TOP_VARIANT=eco7 TOP_ECO_SOURCE=base FLOW_THREADS=4``, with the whole-block route
+(before held mode became the default). The repair took the driver of ``wire2235`` from BUFx3 to
+BUFx8::
+
+   [INFO FLW-0319] Slew: place2616 BUFx3_ASAP7_75t_R to BUFx8_ASAP7_75t_R, wire2235/A 277.6 ps
+   [INFO FLW-0301] ECO changed 1 cells and reroutes 2 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0312] ECO route violations: 0
+
+The route of two nets took 43 min at 4 threads, since the router walks every tile of the die in
+each iteration. ``signoff run`` on the variant with every check but drc, bench, coverage,
+mutants and the project checks (``build/signoff/top_eco7``), with the hub's views of its routed
+base: 23 checks pass, electrical among them (no pin over the slew limit; 401.0 ps before),
+with setup +3.9 ps at SS, hold +11.6 ps at FF, IR 1.39% and LVS.
