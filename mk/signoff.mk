@@ -4,7 +4,8 @@
 SIGNOFF_CORES ?= 4
 SLICE_FINAL = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/base
 HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/base
-TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/base
+# The top is signed off on its ECO (the driver of one slew pin), routed on the whole block
+TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/eco
 
 .PHONY: signoff signoff-partitions signoff-top signoff-checks
 
@@ -31,6 +32,7 @@ TOP_THREADS ?= 10
 signoff-top:
 	$(MAKE) --no-print-directory top-route TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory top-final TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
+	$(MAKE) --no-print-directory top-eco TOP_VARIANT=eco TOP_ECO_SOURCE=base ECO_ROUTE_HELD=0 FLOW_THREADS=4
 	signoff run signoff/qos_top.toml --out $(BUILD)/signoff/qos_top -j $(SIGNOFF_CORES)
 
 # Targets that the command does not measure

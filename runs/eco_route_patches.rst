@@ -72,3 +72,48 @@ each iteration. ``signoff run`` on the variant with every check but drc, bench, 
 mutants and the project checks (``build/signoff/top_eco7``), with the hub's views of its routed
 base: 23 checks pass, electrical among them (no pin over the slew limit; 401.0 ps before),
 with setup +3.9 ps at SS, hold +11.6 ps at FF, IR 1.39% and LVS.
+
+The hub's second ECO
+--------------------
+
+``make hub-eco ECO_SOURCE=base ECO_VARIANT=eco9 FLOW_THREADS=8`` on the routed hub, with every
+change above but the slew guard of the hold swaps. The repair matched the first ECO's (52 gates
+resized, 17 clock cells moved, the port buffer on ``scan_in[23]``, ``net7116`` buffered, 71 hold
+swaps) and::
+
+   [INFO FLW-0301] ECO changed 124 cells and reroutes 279 nets
+   [INFO FLW-0328] 320 nets of unchanged pins have their wires back
+   [INFO FLW-0316] 397 more nets have wires on the changed cells and are routed again
+   [INFO FLW-0311] ECO route: 676 nets to route, 41977 nets held as 1049583 fixed shapes
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO FLW-0311] ECO route: 22 nets to route, 42631 nets held as 1099528 fixed shapes
+   [INFO DRT-0199]   Number of violations = 0.
+
+Round 1 went from 2,663 markers after its first iteration to 38 after its fourth (about 52 min),
+round 2 routed the 22 nets named in them to 0 (9 min). After the database of the fill stage
+was written the session stopped on a Tcl error ("invalid command name /", not traced), so the
+final report and the GDS were run by hand (``do-6_report do-6_final.sdc do-gds`` on the
+variant).
+
+Before this run, the whole-block route (``ECO_ROUTE_HELD=0``) was tried on the same hub as
+variant ``eco7``: its first iteration took 42.5 min at 8 threads and ended at 7,130 markers,
+the next two at 1,392 and 1,270, so it was stopped. A held-mode run with 986 nets (before the
+wires of swapped cells were restored) was stopped by mistake in its second iteration.
+
+The flow's final report on the new extraction shows what the ECO's own timing could not, since
+it timed the rerouted nets on their old wires: setup -44.1 ps at SS on clock gating checks from
+``slice_req_data`` ports to the enables of the resized gates, whose enable nets came back longer
+(``g_slice[0].g_channel[3]...g_entry[6].u_gate.enable``, 78 ps of wire), and slew over the
+limit on the SE pins of resized gates (418.5 ps, ``net6552``, a BUFx2 driving 18 SE pins) and
+on the SI pin behind the new port buffer of ``scan_in[23]`` (487.6 ps, a BUFx2 of the R flavor
+beside the port driving the chain head across the block). These need a second pass of the ECO
+on the new extraction, and the port buffer a larger cell; neither was run.
+
+``signoff run`` on the variant (a copy of the configuration naming ``eco9``, every check but drc,
+bench, coverage and mutants, ``build/signoff/hub_eco9``): LVS fails on 5 shorts, each between
+the output net of a resized gate (``...u_gate`` ``entry_clk``) and a held clock net or VSS, for
+example ``clknet_3_1__leaf_g_slice[0].g_channel[3]...entry_clk`` to
+``g_slice[0].g_channel[2]...g_entry[1].entry_clk``. The 16 shorts and 395 opens of the first ECO
+are gone, but these five show that held wires are still not all seen; the clock nets carry a
+non-default rule, which the held special wiring does not keep, and that is the next thing to
+check. The signed-off hub stays the routed rebuild.

@@ -10,11 +10,11 @@ partition and 18 SRAM macros, with scan and memory BIST.
 
 ![Top layout: four slices along the south edge, the hub above them with its two staging SRAMs at the west end, the top's logic west of the hub and in the strip above the slices, and the keep-out at the north-east corner](runs/qos_top_layout.png)
 
-The picture is the routed top of its second build with the clock trunk (variant `trunk3` of
-the build of 2026-12-23, die 370.2 x 198.2 um) with the rebuilt hub's SRAMs, drawn by
-`flow/qos_top/image.py` (`make top-image TOP_VARIANT=trunk3`); grey marks are the top's own
-cells and red its clock buffers, and the trunk runs down the gap west of the hub and along the
-station strip.
+The picture is the routed top that the sign-off configuration names, the ECO (variant `eco`) of its third build with
+the clock trunk (the build of 2026-12-23, die 370.2 x 198.2 um), with the rebuilt hub's SRAMs,
+drawn by `flow/qos_top/image.py` (`make top-image TOP_VARIANT=eco`); grey marks are the top's
+own cells and red its clock buffers, and the trunk runs down the gap west of the hub and along
+the station strip.
 
 The design is **not signed off**. The open items are listed below and in `signoff/pending`.
 
@@ -28,7 +28,7 @@ routed at the top.
 |---|---|---|
 | slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
 | hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt); an ECO on it (gates sized, clock cells beside the straps, a new route of the changed nets) fixed port skew and IR but left opens and shorts, so the signed-off database stays the routed one (runs: ECO on the rebuilt hub) | whole run (`make hub-signoff`) on the routed database: FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw. On the ECO's database: port skew 53.6 ps and IR 0.45%/0.43% pass, LVS, routing and DRC fail (395 opens, 16 shorts), hold -37.7 ps at FF |
-| top | clock trunk round the hub with per-slice station taps, clk on the north edge above the gap west of the hub (runs: Top clock trunk); third build (48 um trunk segments, the rebuilt hub's views) routed to GDS and taken as base | run with every check but bench, coverage and mutants (their RTL runs stand, commit 90acb20): setup +4.0 ps, hold +11.8 ps, clocks, IR, LVS, DRC (152 of 760 windows, 4,754 s), gate-level simulation and, with the scan inputs listed as static crossings in func and mbist, crossings pass; one data pin over the slew limit (401.0 ps at `wire2235/A`); levels fails on the hub, goals and record on the bench figures this run left out (runs: Flat timing on the top with the clock trunk) |
+| top | clock trunk round the hub with per-slice station taps, clk on the north edge above the gap west of the hub (runs: Top clock trunk); third build (48 um trunk segments, the rebuilt hub's views) routed to GDS as base, then its ECO (variant `eco`): the driver of `wire2235` from BUFx3 to BUFx8, two nets routed on the whole block (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) | on the ECO, every check but bench, coverage and mutants (their RTL runs stand, commit 90acb20), with DRC in a run of its own, build of 2026-12-23: setup +3.9 ps, hold +11.6 ps, electrical (no pin over the slew limit, 401.0 ps before), clocks, IR (1.39%), LVS, DRC (152 of 760 windows, 4,855 s), crossings and gate-level simulation pass; levels fails on the hub, goals and record on the bench figures these runs left out |
 
 ## Known weaknesses
 
@@ -58,7 +58,6 @@ routed at the top.
   earlier at SS and 43.5 ps at FF, and hold then fails instead (-31.5 ps at FF). Either way the
   cluster inputs' window is tight: the top's clock latency of some 600 ps under 5% derates and
   station taps 34 ps after the slices' mean (runs: Flat timing on the top with the clock trunk).
-- The top's picture is of its second trunk build (`trunk3`), not of the base it now signs off.
 - The duplicates tool finds, in this build's changes, the new filter of scan chain heads in
   `flow/common/check_place.tcl` repeating the shape of the clock-gate filter beside it, and the
   buffer clones of `flow/common/split_leaves.tcl` repeating the SRAM leaf buffer of
@@ -84,13 +83,13 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
 | setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
 | setup at SS, hub | 0 ps | +19.1 ps routed; hold -0.4 ps at FF on 2 scan links | hub whole run on its rebuild of 2026-12-23 (runs: Hub rebuilt) |
-| setup at SS, top | 0 ps | +4.0 ps in sign-off (trunk5, taken as base); -59.3 ps before the trunk | top run of 2026-12-23 with every check but bench, coverage and mutants (runs: Flat timing on the top with the clock trunk) |
-| hold at FF | 0 ps | slice +8.1 ps, hub -0.4 ps, top +11.8 ps (trunk5; -40.6 ps before the trunk) | runs: Hub rebuilt; the top run above |
+| setup at SS, top | 0 ps | +3.9 ps in sign-off (its ECO on trunk5); -59.3 ps before the trunk | top run of 2026-12-23 with every check but bench, coverage and mutants (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) |
+| hold at FF | 0 ps | slice +8.1 ps, hub -0.4 ps, top +11.6 ps (its ECO on trunk5; -40.6 ps before the trunk) | runs: Hub rebuilt; the top run above |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.43% after the ECO, whose route failed LVS); top passes (trunk5; 18.1% before the trunk) | runs: Hub rebuilt; ECO on the rebuilt hub; the top run above |
+| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.43% after the ECO, whose route failed LVS); top 1.39% (its ECO on trunk5; 18.1% before the trunk) | runs: Hub rebuilt; ECO on the rebuilt hub; the top run above |
 | flat timing across levels | closes in every mode | fails in func and mbist at SS: setup -30.7 ps from `cluster0_req_data[62]` into slice 0; hold +0.6 ps at FF and shift pass | `make flat-timing` on the netlists of the top's trunk5 build, the rebuilt hub and the slice (runs: Flat timing on the top with the clock trunk) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
