@@ -116,4 +116,36 @@ example ``clknet_3_1__leaf_g_slice[0].g_channel[3]...entry_clk`` to
 ``g_slice[0].g_channel[2]...g_entry[1].entry_clk``. The 16 shorts and 395 opens of the first ECO
 are gone, but these five show that held wires are still not all seen; the clock nets carry a
 non-default rule, which the held special wiring does not keep, and that is the next thing to
-check. The signed-off hub stays the routed rebuild.
+check. The other checks of the same run, with the DRC in a run of its own
+(``build/signoff/hub_eco9_drc``, 36 of 174 windows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first ECO
+     - second ECO (eco9)
+   * - routing
+     - 395 opens, 16 shorts, 112 spacing and end-of-line markers
+     - no open, 6 shorts, 223 corner spacing markers (55 on M2, 167 on M3, 1 on M6), 4 others
+   * - DRC
+     - 29 markers
+     - 49 corner-to-corner spacing (M2.S.6, M3.S.6), 2 M4 bends
+   * - setup at SS
+     - -3.3 ps (mbist)
+     - -35.5 ps on 3 gating checks, ``slice_req_data[57]`` to a resized gate's enable
+   * - hold at FF
+     - -37.7 ps on 295 port endpoints
+     - -10.6 ps on 23 endpoints, ``cfg_req`` and ``scan_in[18]`` into ``u_config.request``
+   * - slew
+     - 40 SE pins, 432.3 ps
+     - 43 pins at SS, worst the SI pin behind the new port buffer (487.6 ps), then SE pins of
+       resized gates (394.7 ps at FF)
+
+Corner spacing looks like the router's blind spot in held mode: its own count was 0 while
+sign-off found 223 corner spacing markers, which suggests that it does not check corner-to-corner
+spacing between its new wires and fixed shapes (not confirmed in its source). Held mode is therefore not enough on its own. What is left for the next session: a last
+whole-block pass over the rerouted region (or the nets of the markers released and routed again
+with their neighbours), a second ECO pass on the new extraction for the gating checks, the SE
+nets and hold at ``u_config``, and a larger port buffer. The signed-off hub stays the routed
+rebuild.

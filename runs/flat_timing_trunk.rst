@@ -89,3 +89,24 @@ slices' input paths have to be balanced in the top's next build. Still open.
 
 The hub's worst flat hold is a scan link inside it (``u_staging.write_data[26]`` to a VOQ entry
 SI pin, +0.6 ps at FF), 6 ps worse than in the hub's own run.
+
+Paths by class, and what a shift of the top's registers would buy
+------------------------------------------------------------------
+
+A later OpenSTA session (func mode, the same netlists and SPEF, the top's own reference) listed
+every endpoint within 60 ps of failing by where its path starts and ends. At SS only the
+cluster inputs into the slices (367 endpoints, worst -30.7 ps) and one path from a station into
+the hub (+57.0 ps) come that close in setup. At FF the tightest hold classes are the hub's own
+scan links, the hub into a station (+7.0 ps), the cluster inputs into the slices (+11.9 ps on
+``cluster2_req_data[41]``, +13.4 to +28.9 ps on the other clusters) and the slices into a
+station (+12.0 ps). So moving the top's registers, and with them the reference, earlier by X
+gains X in setup on the cluster inputs and loses X at FF in hold on the same ports. The top's
+latency scales by about 0.6 from SS to FF (381.5 against 611.5 ps), so the 31 ps needed at SS would cost some 19 ps at FF,
+against 11.9 ps of hold: no shift of the station taps alone closes both.
+
+Taking the reference for each cluster's ports from its own station's register nearest the mean
+(within 0 to 7.3 ps of it) changed setup by -3.2 to +0.1 ps and hold by at most +6.2 ps, so
+the shared part of the trunk earns no credit on these paths. The window has to come from the
+paths themselves: the top's input buffer (33 ps at SS) and the slice's hold buffer on the same
+input (33 ps) are the candidates, with the slice's minimum input budget raised to what the top's
+buffer and wire always add, so that the slice needs no hold buffer there. Not done yet.

@@ -216,6 +216,15 @@ produce that figure. The records beside this page give the cause, the fix and th
      - see the record
      - not read
      - ECO stage: held wires with their patches, budgets read again, and the top's slew pin
+   * - hub, eco9 (second ECO: held wires with patches, budgets read again)
+     - GDS
+     - -35.5 (sign-off, SS, gating checks)
+     - -
+     - -10.6 (sign-off, FF)
+     - -
+     - fails (51 markers; 6 shorts, 223 corner spacing in the routing check)
+     - not read
+     - ECO stage: held wires with their patches, budgets read again, and the top's slew pin
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the

@@ -27,7 +27,7 @@ routed at the top.
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
-| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt); an ECO on it (gates sized, clock cells beside the straps, a new route of the changed nets) fixed port skew and IR but left opens and shorts, so the signed-off database stays the routed one (runs: ECO on the rebuilt hub) | whole run (`make hub-signoff`) on the routed database: FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw. On the ECO's database: port skew 53.6 ps and IR 0.45%/0.43% pass, LVS, routing and DRC fail (395 opens, 16 shorts), hold -37.7 ps at FF |
+| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt); an ECO on it (gates sized, clock cells beside the straps, a new route of the changed nets) fixed port skew and IR but left opens and shorts, so the signed-off database stays the routed one (runs: ECO on the rebuilt hub); a second ECO (eco9) with the held wires' patches and the budgets read again (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) | whole run (`make hub-signoff`) on the routed database: FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw. On the ECO's database: port skew 53.6 ps and IR 0.45%/0.43% pass, LVS, routing and DRC fail (395 opens, 16 shorts), hold -37.7 ps at FF. On the second ECO: no opens, 6 shorts, 223 corner spacing markers, setup -35.5 ps on 3 gating checks, hold -10.6 ps at FF, 43 slew pins |
 | top | clock trunk round the hub with per-slice station taps, clk on the north edge above the gap west of the hub (runs: Top clock trunk); third build (48 um trunk segments, the rebuilt hub's views) routed to GDS as base, then its ECO (variant `eco`): the driver of `wire2235` from BUFx3 to BUFx8, two nets routed on the whole block (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) | on the ECO, every check but bench, coverage and mutants (their RTL runs stand, commit 90acb20), with DRC in a run of its own, build of 2026-12-23: setup +3.9 ps, hold +11.6 ps, electrical (no pin over the slew limit, 401.0 ps before), clocks, IR (1.39%), LVS, DRC (152 of 760 windows, 4,855 s), crossings and gate-level simulation pass; levels fails on the hub, goals and record on the bench figures these runs left out |
 
 ## Known weaknesses
@@ -38,12 +38,16 @@ routed at the top.
 - The scan shift and reset checks simulate without delays (runs: the project's own scan shift
   and reset checks).
 - The ECO stage on a routed partition routes its changed nets with every other net's wires held
-  as special wiring (`flow/common/eco_route.tcl`, rounds in `flow/common/eco_finish.tcl`). On
-  the rebuilt hub the router reported 0 violations, yet sign-off found 16 shorts and 112 spacing
-  markers between rerouted and held wires, and 395 nets of threshold-swapped cells open, whose
-  wires the incremental global route had destroyed. The open nets are now routed too (not run
-  yet); why the router misses held wires is not traced. Threshold swaps alone (`ECO_SWAPS_ONLY=1`)
-  need no routing (runs: ECO on the rebuilt hub; Stage test of the ECO on a routed partition).
+  as special wiring (`flow/common/eco_route.tcl`, rounds in `flow/common/eco_finish.tcl`). The
+  held wiring now keeps the router's patches, whose absence caused the first hub ECO's shorts,
+  and the wires of swapped cells are restored, so no net is left open. On the hub's second ECO
+  the router reported 0 violations, yet sign-off found 6 shorts on resized gates' clock nets and
+  223 corner spacing markers, which suggests that the router does not check corner spacing
+  against fixed shapes (not confirmed), and the held clock wires lose their non-default rule. The whole-block route (`ECO_ROUTE_HELD=0`)
+  checks everything but took 43 min for two nets on the top, and on the hub was stopped after
+  2 h 18 min at 1,270 markers. The ECO's own timing reads rerouted nets on their old wires, so a
+  second pass on the new extraction is needed (runs: ECO stage: held wires with their patches,
+  budgets read again, and the top's slew pin).
 - The top's clock trunk goes round the hub, because global routing put no guide over the hub on
   any layer (cause not found), so the top's clock latency is 550 to 650 ps at SS and the 5%
   derates on it cost the input ports' budgets. The hub's pin padding and the trunk scale
