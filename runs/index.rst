@@ -231,7 +231,8 @@ Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAI
 snoop credit loop was shortened), *Early sign-off on the placed levels*, the project's own scan
 shift and reset checks on the netlists, the testbench's start-up faults in the gate-level
 runs, *The bist run's stuck-at cell at gate level* (the fault the bench never armed in a
-flattened netlist), *The hub's mutant draw and five new tests*, *Stage test of the ECO on a routed partition*
+flattened netlist), *The hub's mutant draw and five new tests*, *Surviving mutants of the hub's and the top's draws*
+(a new BIST test and six equivalence proofs), *Stage test of the ECO on a routed partition*
 (threshold swaps work, the window route does not finish yet), *Scan ports in func and mbist*,
 *ECO on the rebuilt hub*, *Flat timing on the top with the clock trunk* and *ECO stage: held
 wires with their patches, budgets read again, and the top's slew pin*.

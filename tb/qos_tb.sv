@@ -2257,6 +2257,46 @@ module qos_tb;
     ahb_check(32'h5008, 32'h0);
   endtask
 
+  // A cell that reads one only in up(r0,w1) must fail its macro, since the
+  // background is all zeros. Word 40 is read by that element about 215 cycles
+  // after the pin and by no other element between 150 and 330.
+  task automatic check_bist_background(string macro, int result_bit);
+    int cycles;
+    int pin_edge;
+    @(negedge clk);
+    qos_ref_pkg::fault_reads.delete();
+    qos_ref_pkg::fault_macro = macro;
+    qos_ref_pkg::fault_address = 40;
+    qos_ref_pkg::fault_bit = 7;
+    qos_ref_pkg::fault_value = 1'b1;
+    mbist_start = 1'b1;
+    pin_edge = cycle;
+    tick(2);
+    mbist_start = 1'b0;
+    tick(20);
+    hold_expected = 1;
+
+    while (cycle - pin_edge < 150)
+      tick();
+    @(negedge clk);
+    qos_ref_pkg::fault_armed = 1;
+    while (cycle - pin_edge < 330)
+      tick();
+    @(negedge clk);
+    qos_ref_pkg::fault_armed = 0;
+
+    wait_bist(12000, cycles);
+    if (qos_ref_pkg::fault_reads.size() != 1 || qos_ref_pkg::fault_reads.sum() != 1)
+      fail($sformatf("%s: %0d macros read the fault armed in the second March element, %0d times",
+                     macro, qos_ref_pkg::fault_reads.size(), qos_ref_pkg::fault_reads.sum()));
+    if (!mbist_fail)
+      fail($sformatf("%s: a cell reading one in up(r0,w1) did not fail the pass", macro));
+    ahb_check(32'h5008, 32'h1 << result_bit);
+
+    hold_expected = 0;
+    pulse_reset(6);
+  endtask
+
   // BIST before traffic
   task automatic run_bist();
     int cycles;
@@ -2266,6 +2306,11 @@ module qos_tb;
     // injected faults first, in a slice bank and in a hub staging SRAM
     check_bist_fault("u_slice0.u_bank3.u_macro", 3, 37, 21, 1'b1);
     check_bist_fault("u_hub.u_staging.g_bank[1].u_stage.u_macro", 17, 50, 60, 1'b0);
+
+    // data background of every partition's collars
+    for (int s = 0; s < 4; s++)
+      check_bist_background($sformatf("u_slice%0d.u_bank%0d.u_macro", s, s), 5 * s);
+    check_bist_background("u_hub.u_staging.g_bank[0].u_stage.u_macro", 16);
 
     // start by register
     ahb_write(32'h5000, 32'h1);

@@ -66,8 +66,12 @@ routed at the top.
   `flow/common/check_place.tcl` repeating the shape of the clock-gate filter beside it, and the
   buffer clones of `flow/common/split_leaves.tcl` repeating the SRAM leaf buffer of
   `flow/common/post_cts.tcl`, and in `flow/common/eco.tcl` the reading of the slew report for the driver upsizing repeats that of the swap-only mode; none was refactored.
-- Three of the hub's mutants survive and were judged unobservable by running them, not proved
-  (runs: The hub's mutant draw and five new tests).
+- Six mutants of the two draws reach no port: the hub's 3, 5 and 92 and the top's 22, 29 and
+  94. Each has an induction proof of equivalence (`make mutant-proofs`, in CI), but the
+  sign-off tool does not read the proofs and still lists them as survivors. The proof for the
+  hub's mutant 3, an entry clocked on the falling edge, holds because every input of the hub's
+  queues changes at the rising edge. The half-cycle path that this mutant adds was not timed
+  (runs: Surviving mutants of the hub's and the top's draws).
 - Several modules give `DOMAINS` its default each. The partitions' `VERILOG_FILES` filters
   (`%/qos_hub%.v`, `%/qos_slice%.v`) carry a second `%`, which make reads as a literal, so each
   partition's synthesis also reads the other partition's files; synthesis keeps only the named
@@ -96,7 +100,7 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.43% after the ECO, whose route failed LVS); top 1.39% (its ECO on trunk5; 18.1% before the trunk) | runs: Hub rebuilt; ECO on the rebuilt hub; the top run above |
 | flat timing across levels | closes in every mode | fails in func and mbist at SS: setup -30.7 ps from `cluster0_req_data[62]` into slice 0; hold +0.6 ps at FF and shift pass | `make flat-timing` on the netlists of the top's trunk5 build, the rebuilt hub and the slice (runs: Flat timing on the top with the clock trunk) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
-| mutants caught | 26 of 30, 14 of 20 control | top draw 27 of 30 and 19 of 20; the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
+| mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
 ## Building
 
@@ -110,6 +114,7 @@ models only, Debian's `rumur` package.
 | `make ci` | the test command: functional sign-off with mutants, the slice through global placement, early sign-off of every level, the floorplan check and the project's own checks, ending with "N passed, N failed" |
 | `make sim` | the twelve testbench runs in Verilator |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
 | `make signoff` | every level from RTL to GDS, the sign-off command at each level, and the project's own checks (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff` |
