@@ -90,7 +90,14 @@ if {$mode eq "shift"} {
   }
 } else {
   # Cluster links, the top's 500 ps plus 30 ps of top wire
-  set_input_delay {*}$clk_reference -max 530 $cluster_inputs
+  # The flow repairs the cluster inputs against FLOW_CLUSTER_INPUT_MAX where the partition sets
+  # it. Flat timing derates the top's whole clock latency, which this budget cannot see, and read
+  # these paths 80 ps or more worse than the slice's own run.
+  set cluster_input_max 530
+  if {$scan_free && [info exists ::env(FLOW_CLUSTER_INPUT_MAX)]} {
+    set cluster_input_max $::env(FLOW_CLUSTER_INPUT_MAX)
+  }
+  set_input_delay {*}$clk_reference -max $cluster_input_max $cluster_inputs
   set_input_delay {*}$clk_reference -min 0 $cluster_inputs
   set_output_delay {*}$clk_reference -max 530 $cluster_outputs
   set_output_delay {*}$clk_reference -min 0 $cluster_outputs

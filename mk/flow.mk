@@ -67,6 +67,8 @@ ECO_SWAPS_ONLY ?= 0
 # 1 routes the changed nets alone, with every other wire held; 0 routes the whole block
 # (flow/common/eco_route.tcl)
 ECO_ROUTE_HELD ?= 1
+# Folder of SS.spef and FF.spef from a sign-off run, read in place of the flow's extraction
+ECO_SPEF_DIR ?=
 # Steps ahead of the repairs (flow/common/eco.tcl); each leaves alone what needs no change.
 ECO_SIZE_CLOCK_GATES ?= 1
 ECO_PORT_BUFFERS ?= 1
@@ -81,7 +83,8 @@ partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SO
 	  ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) \
 	  ECO_SIZE_CLOCK_GATES=$(ECO_SIZE_CLOCK_GATES) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
-	  ECO_CLOCK_CELLS_TO_STRAPS=$(ECO_CLOCK_CELLS_TO_STRAPS) ECO_ROUTE_HELD=$(ECO_ROUTE_HELD) && \
+	  ECO_CLOCK_CELLS_TO_STRAPS=$(ECO_CLOCK_CELLS_TO_STRAPS) ECO_ROUTE_HELD=$(ECO_ROUTE_HELD) \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) && \
 	test -f $$target/6_1_fill.odb && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
 .PHONY: slice-eco hub-eco

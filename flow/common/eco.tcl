@@ -83,8 +83,14 @@ if {!$swaps_only && [eco_step ECO_CLOCK_CELLS_TO_STRAPS]} {
 if {!$swaps_only} {
   read_sdc $::env(ECO_SDC)
   estimate_parasitics -placement
+  # With ECO_SPEF_DIR, the sign-off run's own extraction of each corner. The slice's sign-off
+  # read 350 ps of slew on a select net of 127 loads that the flow's extraction had as met.
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF)
+    set spef $::env(ECO_SPEF)
+    if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+      set spef $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
+    }
+    read_spef -corner $corner $spef
   }
   report_worst_slack -max
   report_worst_slack -min

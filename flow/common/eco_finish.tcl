@@ -69,7 +69,150 @@ foreach net [$block getNets] {
 }
 set route_nets [dict keys $changed_nets]
 utl::info FLW 320 "ECO route: [llength $route_nets] nets without wires"
-set rounds [expr {[llength $route_nets] || !$held ? 4 : 0}]
+
+# Nets named in a marker report (srcs: net:NAME, with the name's brackets escaped), special
+# nets left out; with a filter dict, only markers that name at least one net of it count.
+proc marker_nets {block report {filter {}}} {
+  set found {}
+  if {![file exists $report]} {
+    return $found
+  }
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      continue
+    }
+    set names {}
+    set relevant [expr {$filter eq {}}]
+    foreach source $sources {
+      if {![regexp {^net:(.*)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      lappend names [$net getName]
+      if {[dict exists $filter [$net getName]]} {
+        set relevant 1
+      }
+    }
+    if {$relevant} {
+      lappend found {*}$names
+    }
+  }
+  close $stream
+  return [lsort -unique $found]
+}
+
+# A held round's router sees the other wires as fixed shapes and misses corner spacing against
+# them. On the slice's ECO it reported no violation, and the router's checker then found five
+# corner spacing markers between the new buffer's net and held wires, as sign-off had found on
+# the hub's second ECO. So once a held round is clean and its wires are back, the checker reads
+# the tiles round that round's nets, and the nets of each marker between two nets that names one
+# of them are routed again. Markers of one net alone are left out, since the routed source block
+# has hundreds of them. Rerouting these nets alone, or with every net whose guides came within
+# 1 um, did not converge on the slice in four rounds, so a held ECO that leaves such markers
+# fails here rather than writing a database that sign-off would fail.
+proc check_rerouted {block route_dir current round} {
+  # Tiles of ECO_CHECK_TILE (um) that a guide of this round's nets touches, each widened by
+  # 1 um so that a marker on a tile's edge is seen
+  set units [$block getDbUnitsPerMicron]
+  set size 20.0
+  if {[info exists ::env(ECO_CHECK_TILE)]} {
+    set size $::env(ECO_CHECK_TILE)
+  }
+  set step [expr {round($size * $units)}]
+  set margin $units
+  set die [$block getDieArea]
+  set tiles [dict create]
+  foreach name $current {
+    foreach guide [[$block findNet $name] getGuides] {
+      set g [$guide getBox]
+      for {set column [expr {([$g xMin] - $margin) / $step}]} {$column <= ([$g xMax] + $margin) / $step} {incr column} {
+        for {set row [expr {([$g yMin] - $margin) / $step}]} {$row <= ([$g yMax] + $margin) / $step} {incr row} {
+          dict set tiles "$column $row" 1
+        }
+      }
+    }
+  }
+  set file [open $route_dir/check_tiles.txt w]
+  foreach key [dict keys $tiles] {
+    lassign $key column row
+    set x0 [expr {max([$die xMin], $column * $step - $margin)}]
+    set y0 [expr {max([$die yMin], $row * $step - $margin)}]
+    set x1 [expr {min([$die xMax], ($column + 1) * $step + $margin)}]
+    set y1 [expr {min([$die yMax], ($row + 1) * $step + $margin)}]
+    puts $file "$x0 $y0 $x1 $y1"
+  }
+  close $file
+
+  write_db $route_dir/check.odb
+  file delete $route_dir/check.rpt
+  set log $::env(LOG_DIR)/6_eco_check_$round.log
+  if {[catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join $::env(FLOW_COMMON) eco_check.tcl] >& $log
+  }] || ![file exists $route_dir/check.rpt]} {
+    utl::error FLW 332 "ECO rule check failed, see $log"
+  }
+  file delete $route_dir/check.odb
+
+  set found {}
+  set markers 0
+  set stream [open $route_dir/check.rpt]
+  set names {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set names {}
+      foreach source $sources {
+        if {![regexp {^net:(.*)$} $source -> name]} {
+          continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL"} {
+          lappend names [$net getName]
+        }
+      }
+      set names [lsort -unique $names]
+      continue
+    }
+    # The bbox line ends a marker.
+    if {![string match "*bbox =*" $line]} {
+      continue
+    }
+    set relevant 0
+    foreach name $names {
+      if {[lsearch -exact $current $name] >= 0} {
+        set relevant 1
+      }
+    }
+    if {[llength $names] < 2 || !$relevant} {
+      continue
+    }
+    incr markers
+    foreach name $names {
+      if {![[$block findNet $name] isSpecial]} {
+        lappend found $name
+      }
+    }
+  }
+  close $stream
+  set found [lsort -unique $found]
+  utl::info FLW 333 "ECO rule check after round $round on [dict size $tiles] tiles: $markers markers between nets name a net of the round, [llength $found] nets to route again"
+  return $found
+}
+
+set rounds [expr {[llength $route_nets] || !$held ? 6 : 0}]
+if {$held && [info exists ::env(ECO_ROUTE_ROUNDS)]} {
+  set rounds $::env(ECO_ROUTE_ROUNDS)
+}
 file delete $::env(RESULTS_DIR)/6_1_fill.odb
 for {set round 1} {$round <= $rounds} {incr round} {
   write_db $route_dir/unrouted.odb
@@ -93,16 +236,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   close $stream
+  set next {}
   if {$held} {
     set copied [copy_routed_wires $block $route_dir]
     utl::info FLW 317 "ECO route round $round: [llength $route_nets] nets, $copied routed back"
+    if {!$failed} {
+      set next [check_rerouted $block $route_dir $route_nets $round]
+      if {[llength $next] == 0} {
+        break
+      }
+    }
   } else {
     utl::info FLW 317 "ECO route round $round: [llength $route_nets] nets without wires, failed $failed"
+    if {!$failed} {
+      break
+    }
   }
-  if {!$failed} {
-    break
-  }
-  set next {}
   foreach pin_name $access {
     set iterm [$block findITerm $pin_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
@@ -110,26 +259,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   # On the whole block, only pins without access are mended here; other markers end the ECO.
-  if {$held && [file exists $route_dir/drc.rpt]} {
-    set stream [open $route_dir/drc.rpt]
-    foreach line [split [read $stream] \n] {
-      if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        # Sources read net:NAME (or inst:, obs:), with the name's brackets escaped.
-        foreach source $sources {
-          if {![regexp {^net:(.*)$} $source -> name]} {
-            continue
-          }
-          set net [$block findNet $name]
-          if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-          }
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend next [$net getName]
-          }
-        }
-      }
-    }
-    close $stream
+  if {$held && $failed} {
+    lappend next {*}[marker_nets $block $route_dir/drc.rpt]
   }
   set next [lsort -unique $next]
   if {[llength $next] == 0 || $round == $rounds} {

@@ -189,6 +189,16 @@ size_clock_gates 5
 estimate_parasitics -placement
 source $::env(FLOW_COMMON)/port_buffers.tcl
 buffer_bare_inputs
+
+# Clock buffers in a row stub beside a macro halo, far from the straps of either supply, move
+# to the nearest strap (the hub's rebuild read 1.16% of VSS drop at such a buffer). The leaf
+# splits' clones and the port buffers are legalized first, since a moved cell stays FIRM.
+detailed_placement
+source $::env(FLOW_COMMON)/clock_cells_to_straps.tcl
+clock_cells_to_straps
+
+# Budgets again, since the gate sizing moves the mean arrival that they count from
+read_sdc $::env(PARTITION_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -9,6 +9,11 @@ include $(PROJECT_ROOT)/flow/common/partition.mk
 # Sources and constraints
 export VERILOG_FILES ?= $(filter-out %/qos_top.v %/qos_hub%.v,$(wildcard $(PROJECT_ROOT)/rtl/qos_*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/qos_slice.sdc
+# Cluster inputs repaired against 630 ps instead of sign-off's 530. Flat timing of the top's
+# trunk build missed setup by 30.7 ps on them where the slice's own run had at least +49.9 ps,
+# since it derates the top's clock latency as well (runs: Flat timing on the top with the
+# clock trunk).
+export FLOW_CLUSTER_INPUT_MAX = 630
 
 # Parking banks
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
