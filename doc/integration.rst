@@ -250,10 +250,11 @@ the top and 1% for each partition.
      - 2%
      - 2.59% on VDD, 2.26% on VSS, before the last grid changes
      - *Top clock trunk*
-   * - top, base build
+   * - top, ECO of its base build
      - 2%
-     - not yet in a run record
-     -
+     - 1.39%
+     - *ECO stage: held wires with their patches, budgets read again, and the
+       top's slew pin*
 
 The slice draws 30.0 mW at the activity of the testbench's workload run, as its
 sign-off run recorded it (*Hub and top on the final views*). The power of the

@@ -331,44 +331,6 @@ credits are gone after any run. The configuration registers, the collars and
 the done and fail bits are outside the clear.
 
 
-Clocks and modes
-================
-
-============ ======== ======== ========= ========= ===========================================================
-Clock        Port     ``func`` ``mbist`` ``shift`` Logic
-============ ======== ======== ========= ========= ===========================================================
-interconnect ``clk``  1.111 ns 1.111 ns  10 ns     slices, hub, stations, configuration agent, BIST controller
-AHB-Lite     ``hclk`` 3.333 ns 3.333 ns  10 ns     AHB-Lite slave and its side of the crossing
-============ ======== ======== ========= ========= ===========================================================
-
-The two clocks are asynchronous, and only the crossing and its synchronizers
-join them. Uncertainty is 33 ps for setup and 10 ps for hold in every mode.
-Setup is timed at SS, 0.63 V, 100 C with OCV, and hold also at FF. In
-``func`` and ``mbist`` the pins ``scan_en`` and ``test_mode`` are held at 0, and
-in ``shift`` both are 1.
-
-The SRAMs have only a typical timing view (218 ps access, 50 ps setup), which
-sign-off derates by 10%, so every SRAM figure here is an estimate. The release
-read carries the collar mux, the derated access of about 240 ps and the bank
-mux in one cycle.
-
-The clock enters on the north edge above the gap between the top's west logic
-and the hub. No route crosses the hub, so the top's clock trunk is a chain of
-buffers at most 48 um apart that goes round it. One run goes east along the
-strip north of the hub to the hub's clock pin. The other goes down the gap and
-east along the station strip, with a tap at each slice's clock pin. Each tap
-drives its slice and, through a buffer of its own, the tree of the stations
-beside it, and a tap in the gap drives the configuration, BIST and home-link
-registers. Every branch is then padded with delay buffers until the partitions'
-flops and the top's register groups arrive together at both the slow and the
-fast corner. Because the trunk is made of cells with short wires, its delay
-scales between corners as the partitions' own insertion does.
-
-Port budgets count from the mean clock arrival at each level, so the registers
-on port paths must stay within 55 ps of that mean (5% of the period), and the
-stations must line up with the flops on either side in flat timing.
-
-
 Pipelines and loops
 ===================
 
@@ -425,19 +387,18 @@ Every flop is a scan flop. The chains are stitched by location inside each
 partition and in the top, with at most 300 flops each, and every chain has a
 top-level port of its own (the map is with the scan ports in the interface).
 
-=============== ====== ======== =========================
-Level           Chains Capacity Flops
-=============== ====== ======== =========================
-each slice      20     6000     4,695
-hub             48     14,400   12,783
-top on ``clk``  7      2100     851 (estimate)
-top on ``hclk`` 1      300      153 (estimate)
-=============== ====== ======== =========================
+=============== ====== ======== ====== ===============
+Level           Chains Capacity Flops  Longest chain
+=============== ====== ======== ====== ===============
+each slice      20     6000     5,101  256
+hub             48     14,400   12,783 267
+top on ``clk``  7      2100     1,267  181
+top on ``hclk`` 1      300      153    153
+=============== ====== ======== ====== ===============
 
-The partition counts come from the run record *First synthesis and the choice
-of DOMAINS*. The top's come from a plain synthesis of its own logic with the
-partitions as black boxes (``make synth_top``), of which there is no run record
-yet.
+The counts are those of the scan shift check on the routed levels, which traces
+every chain in the netlist (runs: *Scan shift and reset checks on the routed
+netlists*). The top's 1,267 flops on ``clk`` fill its 7 chains with 181 each.
 
 The hub's flops need at least 43 chains of 300. We plan 48, which leaves
 about 266 flops a chain and room for the flops that placement may add, so the
@@ -456,115 +417,564 @@ Floorplan
 Placement
 ---------
 
-The die is about twice as wide as it is tall. The four slices sit in a row
-along the south edge, each directly above its own cluster ports. A strip of
-top-level logic above them holds the stations. The hub is a wide, short block in
-the north half whose four channel columns sit under their memory-channel pins
-on the north edge, with the staging SRAMs at its west end. The hub is pushed
-east until it is one small gap short of the keep-out, and the top's AHB-Lite,
-configuration and BIST logic fills the block west of it, where its ports, the
-home-agent snoops, scan and BIST enter. A 30 x 30 um keep-out at the northeast
-corner holds the SoC's thermal and process monitor and takes no cells and no
-metal of M1 to M6. Channels between partitions, and plain gaps between the hub,
-the top logic and the keep-out, are at most 12 um wide.
+The die is 370.224 x 198.18 um, a little under twice as wide as it is tall
+(runs: *Top placement with the partitions as hardened blocks*). The four slices
+sit in a row along the south edge, slice *i* directly above the pins of cluster
+*i*. A strip of top-level logic above them holds the stations. The hub sits on
+that strip as a wide, short block whose four channel columns lie under their
+memory-channel pins on the north edge, with the staging SRAMs at its west end.
+The hub is pushed east until it is one small gap short of the keep-out, and the
+top's AHB-Lite, configuration and BIST logic fills the block west of it, where
+its ports, the home-agent snoops, scan and BIST enter. A 30 x 30 um keep-out at
+the northeast corner holds the SoC's thermal and process monitor and takes no
+cells and no metal of M1 to M6. Channels between partitions, and plain gaps
+between the hub, the top logic and the keep-out, are at most 12 um wide.
+
+The places below follow from the outlines and the top's flow settings, as
+*Die outline* derives them. All partitions are placed in R0.
+
+========== ================= =================
+Block      Lower left (um)   Size (um)
+========== ================= =================
+u_slice0   1.080, 3.240      87.912 x 125.55
+u_slice1   94.392, 3.240     87.912 x 125.55
+u_slice2   187.704, 3.240    87.912 x 125.55
+u_slice3   281.016, 3.240    87.912 x 125.55
+u_hub      47.466, 139.860   286.74 x 54.81
+keep-out   340.224, 168.180  30 x 30
+========== ================= =================
+
+The slices stand 5.4 um apart. Between their tops (y = 128.79 um) and the hub
+the station strip is 11.07 um tall, and the trunk of the clock runs along its
+middle. The west block is 46.4 um wide, and the gap from the hub to the
+keep-out is 6.02 um. The pocket east of the hub and below the keep-out, about
+35 x 28 um, is part of the station strip, so it is not a plain gap. Rows of
+2.16 um under the slices and over the hub hold the buffers of the cluster and
+memory ports next to their pins. Without them the slices filled the south
+edge, and a port buffer went to the nearest free row 95 um away (runs: *Top
+placement with the partitions as hardened blocks*). The floorplan check reads
+the widest channel as 11.08 um on the placed and on the routed top (same
+record, and runs: *Hub and top on the final views*).
+
+The keep-out is a placement blockage with routing obstructions on M1 to M6,
+and the rows end at its west side. The floorplan check finds no instance and
+no shape of M1 to M6 in it on the routed top (runs: *Hub and top on the final
+views*). Only the supply straps of M7 to M9 may cross it.
 
 Partition sizes
 ---------------
 
-The partition flow sizes each core from its synthesized netlist with scan flops
-and the macros at 52% utilization, counted as standard-cell area over the core
-area less the macros. Each partition's outline adds a margin of 1.08 um on every
-side.
+Each partition's core is sized so that its placed cells and macros fill 52% of
+it, the utilization that the flow reports. The outline adds a margin of
+1.08 um, four rows, on every side. Rows are 0.27 um tall and sites 0.054 um
+wide, so each core is a whole number of both.
 
-========= ====== ============================ ================= ============ =================
-Partition Cells  Macros                       Core              Cells at 52% Outline
-========= ====== ============================ ================= ============ =================
-slice     21,211 4 x 8.36 x 33.6 um, 1124 um² 93.42 x 134.46 um 5950 um²     95.58 x 136.62 um
-hub       29,733 2 x 8.36 x 28.0 um, 468 um²  284.58 x 55.62 um 7990 um²     286.74 x 57.78 um
-top logic 2,629  none                         west block, strip
-========= ====== ============================ ================= ============ =================
+========= =============================== ================= ================= ====== ==================
+Partition Macros                          Cells and macros  Core (um)         Rows   Outline (um)
+========= =============================== ================= ================= ====== ==================
+slice     4 x 8.36 x 33.6 um, 1,124 um²   5,506 um²         85.752 x 123.39   457    87.912 x 125.55
+hub       2 x 8.36 x 28.0 um, 468 um²     7,771 um²         284.58 x 52.65    195    286.74 x 54.81
+========= =============================== ================= ================= ====== ==================
 
-The cell counts come from the same syntheses as the flop counts under DFT.
-They are plain mapped synthesis without scan or placement buffering, so they
-are a lower bound on the placed figures. The hub is
-about 35% above its planned 22,000 cells because its queues, over 10,000 flops,
-are held in flops as planned. The top's own logic is far below its planned
-10,000 cells, so the strip and the west block have ample room.
+The cell areas are those of the placed partitions at ``DOMAINS`` 8, 4,382 um²
+in the slice and 7,302 um² in the hub (runs: *Partition placement at DOMAINS
+16 and 8*), with the macros added. The slice needs 5,506 / 0.52 = 10,588 um².
+It keeps the shape of its first outline (95.58 x 136.62 um, runs: *Top
+placement with the partitions as hardened blocks*), about 0.7 as wide as it is
+tall, which with the strip and the hub above gives the die its proportions.
+That makes the core 1588 sites by 457 rows, 10,581 um² or 52.0%. The hub's
+width stays at 284.58 um, because the keep-out and the west block bound it in
+the north row, so its height is 7,771 / 0.52 / 284.58 = 52.5 um, rounded up to
+195 rows. That gives 51.9%.
+
+Placed, the slice fills 51.8% and the hub 51.9% of its core (runs: *Routed
+slice and hub*). The clock tree, the hold buffers and the repair at global
+route take them to 56.5% in the routed slice (same record) and 59.4% in the
+routed hub (runs: *Hub and top on the final views*). The floorplan check counts
+the cells alone over the core less the macros, and reads 50.2% in the rebuilt
+hub (runs: *Hub rebuilt: staging SRAMs, clock leaves and routing layers*).
+
+The plain synthesis without scan gave 21,211 cells in the slice and 29,733 in
+the hub (runs: *First synthesis and the choice of DOMAINS*), a lower bound on
+the placed figures. The hub is about 35% above its planned 22,000 cells because
+its queues, over 10,000 flops, are held in flops as planned. The top's own
+logic synthesizes to 5,347 cells with 1,420 flops (runs: *Top placement with
+the partitions as hardened blocks*), about half its planned 10,000 cells, so
+the strip and the west block have room to spare.
 
 Die outline
 -----------
 
 The top's floorplan script derives the die from the partition outlines. The
-slice row sets the width: four slices, three 5.4 um channels and two 1.08 um
-margins give 4 x 95.58 + 3 x 5.4 + 2 x 1.08 = 400.7 um, rounded up to 400.9 um
-on the 0.432 um grid. The north row needs 1.08 + 45 + 286.74 + 6 + 30 = 368.8 um
-for the margin, the narrowest west block, the hub, its gap to the keep-out and
-the keep-out, so it fits, and the west block takes the remaining width. The
-height stacks the margins, a slice, an 11.88 um station strip and the hub:
-2 x 1.08 + 136.62 + 11.88 + 57.78 = 208.4 um.
+slice row sets the width. Four slices, three channels of 5.4 um and two
+margins of 1.08 um give 4 x 87.912 + 3 x 5.4 + 2 x 1.08 = 370.008 um, rounded
+up to 370.224 um on the script's 0.432 um grid.
 
-That places the slices at y = 1.08 um, about 101 um apart from x = 1.3 um, and
-the hub from x = 77.8 to 364.5 um and y = 149.6 to 207.4 um. The west block is
-then about 77 um wide and the gap from the hub to the keep-out at x = 370.9 um
-is 6.4 um. The pocket east of the hub and below the keep-out is part of the
-station strip, so it is not a plain gap. The die of about 400.9 x 208.4 um, and
-every position in it, is an estimate until the top is placed.
+The height stacks the margin, 2.16 um of port rows, a slice with the station
+strip above it, the hub, 2.16 um of port rows and the margin again. The slice
+and a strip of at least 10.8 um take 136.35 um, rounded up to whole row pairs
+(0.54 um) as 136.62 um, so the hub starts at y = 139.86 um. The total of
+1.08 + 2.16 + 136.62 + 54.81 + 2.16 + 1.08 = 197.91 um is rounded up to
+198.18 um, which leaves 3.51 um above the hub. The die is 73,371 um², within
+the goal of 73,375 um² in the top's limits.
+
+The north row must hold the margin, the west block, the hub, its gap of 6 um
+and the keep-out. That leaves 370.224 - 1.08 - 286.74 - 6 - 30 = 46.4 um for
+the west block, above the script's minimum of 40 um, so the hub could grow by
+6.4 um in width before the die would have to widen. The hub's x is rounded down
+to a site, which puts it 6.02 um from the keep-out. The top's core is
+368.064 x 196.02 um, 6816 sites by 726 rows, less the partitions and the
+keep-out.
+
+Slice floorplan
+---------------
+
+The four parking banks stand in two columns against the side walls of the
+core, two banks a column with 8 rows (2.16 um) between them. Each column is
+centred on the core's height, so the banks run from y = 28.08 to 97.44 um.
+``u_bank0`` and ``u_bank1`` are on the west wall, mirrored (MY), and
+``u_bank2`` and ``u_bank3`` on the east wall in R0, so the pins of all four
+face the logic between the walls, which is 69.0 um wide. In the middle of the
+height the banks are about as far from the input register by the cluster pins
+on the south edge, where parking writes start, as from the egress register by
+the station pins on the north edge, where release reads end. Each bank has a
+placement halo of 2 um, and its power grid the same.
+
+The cluster link runs along the south edge on M5 in three groups, west to
+east: the request input, the credits out, and the snoop link. The ports toward
+the station strip run along the north edge on M5, west to east: the
+configuration request and its answer, the BIST bus, ``scan_en``, ``test_mode``
+and ``rst_n``, the hub credits, the request to the hub, the snoops from the
+hub, and the snoop credit and ready bits. ``clk`` sits at the centre of the
+north edge, and each of the 20 scan chains has its pair of pins above its own
+column of the core.
+
+Hub floorplan
+-------------
+
+The two staging SRAMs stand side by side at the west end, centred on the
+core's height (y = 13.5 to 41.5 um), both mirrored (MY) so that their pins face
+east. A strip of 12 um west of them holds the home link and the register
+logic. Stage 0 faces a channel of 240 sites (12.96 um) that holds its BIST
+collar and the write path from the home link, some 140 pins, and stage 1 faces
+the dispatch logic east of the pair. When the two stood back to back, stage 0
+faced the west strip, its read data had to route round the pair, and the
+floorplan check failed (runs: *Hub and top on the final views*). In the
+rebuild both face east and the check passes (runs: *Hub rebuilt: staging
+SRAMs, clock leaves and routing layers*). Each SRAM has a placement halo of
+2 um, and its power grid the same.
+
+The memory channels take the east four fifths of the north edge on M5, one
+group of 67 pins for each channel, about 57 um wide, so that each channel's
+arbiter and output register are drawn under its own pins. ``clk`` sits at the
+centre of the north edge, where the top's trunk reaches it. The slices' ports
+run along the south edge on M5, west to east the shared snoop data nearest the
+SRAMs and then slices 0 to 3. The home link, configuration, BIST, test and
+reset ports and the 48 scan pairs are on the west edge on M4. The floorplan
+check finds the hub's 723 pins on their sides (runs: *Hub and top on the final
+views*).
 
 Pins
 ----
 
-===== ======================================================================= ============================
-Edge  Ports                                                                   Pins
-===== ======================================================================= ============================
-south four cluster links, below their slices                                  4 x 138 = 552
-north four memory channels above the hub, and ``clk`` west of the hub          4 x 67 + 1 = 269
-west  home-agent link, AHB-Lite, scan, BIST, ``rst_n``, ``hclk``, ``hresetn`` 71 + 106 + 274 + 3 + 3 = 457
-===== ======================================================================= ============================
+===== ===== ============================================================= ================================
+Edge  Layer Ports                                                         Pins
+===== ===== ============================================================= ================================
+south M5    four cluster links, each pin under the slice pin it drives     4 x 138 = 552
+north M5    four memory channels over their hub pins, ``clk``              4 x 67 + 1 = 269
+west  M4    home-agent link, AHB-Lite with ``hclk`` and ``hresetn``,       71 + 108 + 3 + 1 + 274 = 457
+            BIST, ``rst_n``, scan
+===== ===== ============================================================= ================================
 
-About 650 signals converge on the hub: 144 from each slice through the stations
-and 71 for the home link.
+Each cluster and memory pin takes the free slot nearest the partition pin it
+connects to, with slots on every second track (0.096 um). ``clk`` sits 2.5 um
+west of the hub's west edge (*Clock trunk of the top*). The west pins are spread
+evenly down the edge, north to south in the order of the table. About 650
+signals converge on the hub, 144 from each slice through the stations and 71
+for the home link. The floorplan check finds all 1,278 pins of the top on their
+sides (runs: *Hub and top on the final views*).
 
 Layers and supply
 -----------------
 
 The slice routes on M1 to M5 and the hub on M1 to M6, each with its supply pins
-on its top layer. The top routes signals on M1 to M7 and carries the supply mesh
-on M8 and M9, which also crosses the keep-out. Static IR drop is limited to 3%
-per rail, taking 1.2 mW for every SRAM at full activity. Because the drops of
-the levels add, the budget is split into 2% for the top and 1% for each
-partition.
+on its top layer. The top routes signals on M2 to M7, with its clock nets on M4
+and above, and carries its supply mesh on M8 and M9. Global routing takes away
+part of each low layer's capacity to move demand upward, 50% on M2, 30% on M3
+and 10% above in the slice. The hub takes 65% on M2, 45% on M3, 15% on M4 and
+10% on M5 and M6, because pin access crowds M2 and M3 there (runs: *Hub
+rebuilt: staging SRAMs, clock leaves and routing layers*). The top keeps every
+M6 track, since four scan wires pass slice 0's west edge on it (runs: *Top
+clock tree and routing with the partitions as hardened blocks*).
+
+Every level has the same cell rails, 18 nm wide on M1 and M2 along each row
+edge, and vertical M5 straps in VDD and VSS pairs every 5.4 um. The M5 straps
+drop to the rails through via stacks wherever they cross. The grid above M5
+differs by level.
+
+====== ========== ============ ========== ========= ===================================
+Layer  Width (um) Spacing (um) Pitch (um) Levels    Use
+====== ========== ============ ========== ========= ===================================
+M1, M2 0.018                   0.54       all       cell rails on every row edge
+M5     0.12       0.072        5.4        all       straps, the slice's supply pins
+M5     0.12       0.072        1.8        hub       over the staging SRAMs
+M6     0.288      0.096        5.4        hub, top  straps, the hub's supply pins
+M6     0.288      0.096        2.7        top       over the slices
+M7     0.544      0.544        5.4        top       straps, joined to the hub's M6 pins
+M8, M9 1.6        1.6          7.2        top       mesh, the top's supply pins on M9
+====== ========== ============ ========== ========= ===================================
+
+A strap of each supply every 5.4 um (100 sites) means that no cell sits more
+than 2.7 um from one, so a cell's current runs at most 2.7 um along the thin
+rails before it reaches a via stack. The exception is a row that starts at a
+macro's halo, since the straps inside the halo are cut. Such a row is fed from
+the first strap pair along it, which lay 3.1 um from a clock buffer beside
+staging SRAM 0 (runs: *ECO on the rebuilt hub: clock gates, scan enable, port
+buffer, clock cells and the route*).
+
+The macros' M4 rails are joined to the M5 straps that cross them. Over the
+staging SRAMs the hub adds M5 straps every 1.8 um, which gives 277 M4-M5 and
+75 M5-M6 vias over the pair against 111 and 30, and took the hub's drop on VDD
+from 1.15% to 0.77% (runs: *Hub and top on the final views*).
+
+In the top, the slices' M5 supply pins are crossed by M6 straps every 2.7 um,
+and the hub's M6 pins by the top's M7 straps. The top's grid keeps 1.0 um
+clear of the partitions, but 0.9 um on their north side. The V6 arrays have a
+cut pitch of 0.078 um, since the default arrays break the deck's cut spacing,
+and the V8 arrays 0.114 um, since the default ones fail the GDS wire check.
+Where the SoC joins the supply is in the *Fiddlehead-QoS integration notes*,
+under *Power*.
+
+The top's grid came to this shape through its first builds. Its M5 straps
+stood 10.8 um apart, and the clock buffers of the stock tree in the strip
+north of the hub read 18.1% of drop on VDD (runs: *Hub and top on the final
+views*). The M7 straps and the mesh stood 10.8 and 21.6 um apart, and 28 mV of
+drop on VDD lay between the M9 pins and the partitions' supply nodes, most of
+it along M8. With the core's M6 straps alone over the slices, the worst drop on
+VSS, 2.26%, sat at a slice's supply node. With a halo of 1.0 um on the north
+side, the M5 straps of the strip north of the hub began 6 nm short of the via
+to the lowest row's rail, and that rail was fed only from the strip's ends
+(runs: *Top clock trunk*).
+
+IR drop
+-------
+
+Static IR drop is limited to 3% per rail, taking 1.2 mW for every SRAM at full
+activity. A partition's cells draw through its own grid and then through the
+top's, so the drops of the levels add, and the budget is split into 2% for the
+top and 1% for each partition. At the supply of the IR check, 1% is about
+7 mV, since the hub's 8.15 mV reads as 1.16%. The top's drop is computed with
+each partition drawing its own run's power at its supply pins (runs: *Top
+clock trunk*).
+
+==================================== ====== ================================ ==============================================
+Level and database                   Limit  Worst static drop                Run
+==================================== ====== ================================ ==============================================
+slice, routed                        1%     0.77%                            *Routed slice and hub*
+hub, routed rebuild                  1%     1.16% on VSS, VDD passes         *Hub rebuilt: staging SRAMs, clock leaves and
+                                                                             routing layers*
+hub, ECO on the rebuild              1%     0.45% on VDD, 0.43% on VSS       *ECO on the rebuilt hub: clock gates, scan
+                                                                             enable, port buffer, clock cells and the route*
+top, ECO of its base build           2%     1.39%                            *ECO stage: held wires with their patches,
+                                                                             budgets read again, and the top's slew pin*
+==================================== ====== ================================ ==============================================
+
+The hub's 1.16% sits at the clock buffer of staging SRAM 0, in a row that
+starts at the SRAM's halo. The ECO stage moves every clock buffer further than
+2.8 um from a strap of either supply to that strap, 17 cells in the hub, but
+its route failed LVS, so the hub's drop is not closed yet. The top came down
+from 18.1% on VDD with the stock clock tree (runs: *Hub and top on the final
+views*) to 1.39% through the trunk, the denser straps and the 0.9 um halos
+(runs: *Top clock trunk*, and *ECO stage: held wires with their patches,
+budgets read again, and the top's slew pin*). Added, the worst drops give at most
+0.77 + 1.39 = 2.16% from the top's pins to a slice cell and 2.55% to a hub cell,
+both within 3%, although the hub misses its own share.
 
 Vt plan
 -------
 
 SLVT cells may make up at most 25% of the cells of each partition and of the
-top, and LVT is unrestricted. Synthesis and repair use LVT, RVT and SLVT, and
-the mix is counted at each level after routing.
+top, and LVT is unrestricted. The partitions synthesize and repair with LVT,
+RVT and SLVT. The top uses LVT and RVT alone, since its paths are short and
+35% of its first netlist was SLVT when SLVT was offered (runs: *Top placement
+with the partitions as hardened blocks*). The ECO stage mends hold by moving a
+cell to its next slower flavor, SLVT to LVT to RVT. The placed slice has 10.4%
+SLVT and the hub 11.3% (runs: *Partition placement at DOMAINS 16 and 8*), and
+the routed top none (runs: *Hub and top on the final views*).
+
+
+Clocks and modes
+================
+
+============ ======== ======== ========= ========= ===========================================================
+Clock        Port     ``func`` ``mbist`` ``shift`` Logic
+============ ======== ======== ========= ========= ===========================================================
+interconnect ``clk``  1.111 ns 1.111 ns  10 ns     slices, hub, stations, configuration agent, BIST controller
+AHB-Lite     ``hclk`` 3.333 ns 3.333 ns  10 ns     AHB-Lite slave and its side of the crossing
+============ ======== ======== ========= ========= ===========================================================
+
+The two clocks are asynchronous, and only the crossing and its synchronizers
+join them. Uncertainty is 33 ps for setup and 10 ps for hold in every mode.
+Setup is timed at SS, 0.63 V, 100 C with OCV, and hold also at FF. The OCV
+derates are 5% on cells and nets, early and late. In ``func`` and ``mbist`` the
+pins ``scan_en`` and ``test_mode`` are held at 0, and in ``shift`` both are 1.
+
+The SRAMs have only a typical timing view (218 ps access, 50 ps setup), which
+sign-off derates by 10%, so every SRAM figure here is an estimate. The release
+read carries the collar mux, the derated access of about 240 ps and the bank
+mux in one cycle.
+
+The clock pins, their frequencies and the arrivals that the SoC sees are given
+in the *Fiddlehead-QoS integration notes*, under *Clocks*. This section
+explains how the trees are built.
+
+Clock trunk of the top
+----------------------
+
+``clk`` enters on the north edge on M5, 2.5 um west of the hub, above the gap
+between the west block and the hub. We first had it at the centre of the
+edge. The global router, though, puts no wire over the hub on any layer (the
+cause was not found), so the stock tree's branches ran round the hub as bare
+wires of 250 to 330 um. Wire delay hardly changes between corners while cell
+delay does, so no count of delay buffers lined the stations up with the
+partitions at both SS and FF (runs: *Top clock trunk*). The trunk is therefore
+built from cells and placed ahead of the tree builder. A root buffer beside the
+port feeds two runs of ``BUFx16f`` repeaters at most 48 um apart:
+
+* east along the strip north of the hub to the hub's clock pin at the centre
+  of its north edge, about 146 um with four repeaters
+* down the gap to the middle of the station strip (y = 134.3 um), about 62 um
+  with two repeaters, and then east along the strip with a tap at each slice's
+  clock pin
+
+Slice 0's clock pin lies under the gap, so the end of the gap run is its tap.
+Each step of 93.3 um to the next slice takes two repeaters. Every tap drives its
+slice's clock pin and a buffer of its own (``clktap_station_slice0`` to
+``3``), whose net takes the top's registers nearest that slice, the stations
+among them. A buffer ``clktap_west`` off the gap repeater nearest the hub's
+mid-height takes the configuration, BIST and home-link registers west of the
+hub. The tree builder builds only these five nets and ``hclk``, with sink
+clustering, and the top routes clock nets on M4 and above.
+
+The repeaters first stood 95 um apart. Once routed, each segment east of the
+gap carried 19 to 25 ps of wire delay at FF that the placement estimate had
+not shown, so the east stations were clocked late and hold missed on the hub's
+outputs into them (runs: *Top clock trunk*). At the centre of the edge, the
+trunk balanced at 725 ps at SS and missed setup by 48.6 ps after the tree. In
+the gap it balanced at 554 ps (same record).
+
+Balance of the partitions and the top
+-------------------------------------
+
+After the tree, each partition pin gets a buffer of its own, and then each
+partition pin and each tap is padded with ``BUFx24`` delay buffers until the
+partitions' flops and every group of the top's registers arrive together at
+both corners. A partition's arrival is that of its clock pin plus the
+insertion that its timing view gives, which is its latest clock path
+(``max_clock_tree_path``), under the SDC's 5% derates. The target is the
+latest partition at the start. In up to four rounds, each pin and tap takes
+the buffer count whose larger weighted gap between the two corners is the
+smallest, with a gap at SS counted twice. Weighted alike, the top's registers
+came out 27 ps late at SS, and the cluster ports, whose budgets count from
+their mean, missed setup by 31 ps (runs: *Top clock tree and routing with the
+partitions as hardened blocks*). One delay buffer adds about 26 ps at SS and
+15 ps at FF, so no count fits both corners exactly. That is why the trunk keeps
+its wires short, so that its delay scales between corners as the partitions'
+insertion does.
+
+In the base build each station tap carries 13 delay buffers. Because the
+balance lines up each partition's latest path rather than its mean, the
+partitions' means lie before the top's registers. At SS the slices' mean is
+34 ps early, close to their own skew, and the hub's 144 ps, since its VOQ
+entry flops arrive up to 130 ps after its own mean (runs: *Flat timing on the
+top with the clock trunk*, and *Partition clock trees*). The top's clocks check
+passes on the trunk's builds (runs: *Top clock trunk*).
+
+Partition clock trees
+---------------------
+
+The partitions' trees come from the flow's tree builder with sink clustering,
+clock-net repair and level balancing. Level balancing puts the gated branches
+at the depth of the free ones, which cuts the hold buffers between them. Around
+the builder the flow takes these steps, in this order:
+
+1. Before the tree the SRAM clock pins are taken off the clock net. The
+   builder would give them a macro tree of their own, clocked well before the
+   flops that they talk to.
+2. In the hub, clock nets wider than 40 um are cut in halves along their
+   longer side until each part fits, and every part but the nearest gets a
+   clone of the net's buffer at its centre. The builder gives each clock gate's
+   branch an H-tree of its own, and with few sinks a leaf spanned 60 to 110 um
+   and missed the 60 ps clock slew limit at TT. The split took the worst
+   estimated slew at TT from 66.5 to 24.4 ps, and in the rebuild it split 234
+   nets with 272 clones (runs: *Hub rebuilt: staging SRAMs, clock leaves and
+   routing layers*).
+3. Gated and free branches are brought together. The builder times the clock
+   gates as macro sinks and pads the register tree to meet them without the
+   gate and the branch below it, which left the free flops about 40 ps behind
+   the gated ones. The padding that only the late side has is taken out.
+4. Each SRAM gets a leaf buffer of its own beside its clock pins, fed from the
+   net above the leaf of the nearest free flop. Hung straight on that leaf, an
+   SRAM pin sat up to 50 ps of wire behind its flops.
+5. The hub stitches its scan chains again by clock leaf (*DFT*).
+6. The SDC is read again, so the port budgets count from the built tree
+   (*Port budgets*).
+7. Each clock gate slower than the median of all gates by more than 5 ps takes
+   the smallest larger ICG that brings it within, and the median stays where
+   the builder balanced the gated branches. The RTL instantiates ``ICGx1``
+   under every VOQ entry, and after the leaf splits some drove three or four
+   ``BUFx24`` inputs over long nets. Across the hub's 160 gates CLK to GCLK
+   took 32 to 173 ps at SS, median 66.9 ps (runs: *ECO on the rebuilt hub:
+   clock gates, scan enable, port buffer, clock cells and the route*).
+8. Every input port that the restitch left without a buffer gets one.
+9. The cells are legalized, and every clock buffer further than 2.8 um from a
+   strap of either supply moves to that strap. A row that starts at a macro's
+   halo is fed only from the first strap pair along it, and a clock buffer in
+   such a stub beside staging SRAM 0 read 1.16% of drop on VSS.
+10. The SDC is read once more, because the gate sizing moves the mean arrival
+    that the port budgets count from.
+
+Steps 7 to 10 first ran on the build from an empty build folder (runs:
+*Rebuild from an empty build folder: the tree stage, the cluster input budget
+and the ECO's rule check*). In the hub they resized 58 of 160 gates, buffered
+46 scan inputs and moved 17 clock buffers, and in the slice they resized no
+gate, buffered its 20 scan inputs and moved 6 clock buffers. The routed slice
+then read 34.8 ps of clock skew, 22.9 ps of clock slew at TT and 21.5 ps of
+port skew in its sign-off run (same record).
+
+Latency and skew
+----------------
+
+The cycle is 1111 ps, of which setup uncertainty takes 33 ps. Port budgets
+count from the mean clock arrival at each level, so every register on a port
+path must arrive within 55.6 ps of that mean (5% of the period), and the
+stations must line up with the flops on either side in flat timing. Clock slew
+is limited to 60 ps at TT and data slew to 320 ps (runs: *Hub and top on the
+final views*).
+
+Latency costs a port path more than skew does. A path inside one partition
+shares its clock down to a common buffer, and the derates act only on the few
+tens of picoseconds below it. A port path shares nothing with the reference
+register that its budget counts from, so at SS the reference is taken 5% late
+and the capture register 5% early, and the path loses about 10% of the
+latency. Each 100 ps of latency thus costs 10 ps of setup. The top's registers
+sit at about 600 ps at SS, so the cluster inputs lose about 60 ps this way
+(runs: *Flat timing on the top with the clock trunk*). At FF the same derates
+count against hold, some 50 ps on about 500 ps of clock that the ends of a
+station path do not share (runs: *Top clock tree and routing with the
+partitions as hardened blocks*). This is why the clock enters in the gap rather
+than at the centre, and why the top's latency, which the balance sets to that
+of the latest partition, should not grow.
+
+Repair margins
+--------------
+
+The flow's repair before routing works on estimated parasitics, and routing
+and extraction take some of its slack away. The margins below apply to that
+repair only, on top of the SDC's uncertainty, so hold repair at FF aims at
+25 ps in the slice, 20 ps in the hub and 30 ps in the top. Sign-off times
+against zero.
+
+============ ===================== ====================== ===============
+Stage        ``HOLD_SLACK_MARGIN`` ``SETUP_SLACK_MARGIN`` ``SLEW_MARGIN``
+============ ===================== ====================== ===============
+slice flow   15 ps                 flow default           flow default
+hub flow     10 ps                 30 ps                  20%
+top flow     20 ps                 flow default           20%
+ECO stage    5 ps                  0 ps                   10%
+============ ===================== ====================== ===============
+
+* With 15 ps of hold margin and the flow's defaults otherwise, the routed slice
+  keeps +49.9 ps of setup at SS and +8.1 ps of hold at FF (runs: *Routed slice
+  and hub*).
+* The hub's chains are stitched by clock leaf, and no link inside a leaf falls
+  below 10 ps. A margin of 15 ps still padded such links, with 2,516 hold
+  buffers after the tree against 674 at 10 ps (runs: *Hub scan chains stitched
+  again by clock leaf*). The routed rebuild misses hold by 0.4 ps on 2 scan
+  links (runs: *Hub rebuilt: staging SRAMs, clock leaves and routing layers*).
+* The routed hub read setup 30 ps worse than global route on the port paths
+  into its clock gates, -29.8 ps at SS, and had 63 pins over the slew limit,
+  worst 445.7 ps (runs: *Hub and top on the final views*). With 30 ps and 20%,
+  which makes the repair aim at 256 ps of slew, sign-off reads setup at
+  +19.1 ps on the rebuild (runs: *Hub rebuilt: staging SRAMs, clock leaves and
+  routing layers*). Its 51 slew pins lie on two scan enable nets that the
+  repair at global route read as met (runs: *ECO on the rebuilt hub: clock
+  gates, scan enable, port buffer, clock cells and the route*).
+* The routed top read hold 23 ps worse than global route on the hub's outputs
+  into the east stations, and 9 data pins were over the slew limit (runs: *Top
+  clock trunk*). A hold margin of 30 ps left -7.3 ps with the long trunk
+  segments, and with the short ones it asked for more hold buffers than the
+  repair allows. At 20 ps, with the repair after the tree allowed buffers up to
+  40% of the cells, the signed-off top holds +11.6 ps at FF (runs: *ECO stage:
+  held wires with their patches, budgets read again, and the top's slew pin*).
+* The ECO stage's margins are below the flow's, so that it mends only the
+  misses and the endpoints next to them.
 
 
 Port budgets
 ============
 
 The top's budgets are given with its port groups in the *Fiddlehead-QoS
-integration notes*, together with those we set where the specification gave
-none. The partitions' budgets follow from the top's. At
-the cluster and memory ports the top-level wire from the die edge to the
-partition pin is counted as 30 ps and added to the top's budget. A port that
-meets a top station gets 450 ps, which covers the station's clock-to-output,
-its driver and the wire, and leaves 1111 - 33 - 450 = 628 ps inside the
-partition. The top's side of a station path must then fit in 450 ps as well.
+integration notes*, under *Port timing*, together with those we set where the
+specification gave none. The partitions' budgets follow from the top's. At the
+cluster and memory ports the top-level wire from the die edge to the partition
+pin is counted as 30 ps and added to the top's budget. As built that wire is
+short, since each pin lies straight under or over the partition pin it
+connects to, with its port buffer in the rows between. A port that meets a top
+station gets 450 ps, which covers the station's clock-to-output, its driver and
+the wire, and leaves 1111 - 33 - 450 = 628 ps inside the partition. The top's
+side of a station path must then fit in 450 ps as well.
 
 ============================================================ ================= =================
-Partition ports                                              Slice             Hub
+Partition ports, ``func`` and ``mbist``                      Slice             Hub
 ============================================================ ================= =================
 cluster ports, in and out                                    530 ps (500 + 30)
 memory data out                                                                640 ps (610 + 30)
 memory credits in                                                              530 ps (500 + 30)
 ports through a station (``hub_*``, ``slice_*``, ``home_*``) 450 ps            450 ps
-``cfg_*``, ``bist_*``                                        450 ps            450 ps
-scan                                                         as the top        as the top
+``cfg_*``, ``bist_*``, ``rst_n``                             450 ps            450 ps
+scan, in the flow's own repair                               530 ps            530 ps
 ============================================================ ================= =================
+
+The slice's flow repairs its cluster inputs against 630 ps rather than 530 ps.
+Flat timing derates the top's whole clock latency on these paths, which the
+slice's budget cannot see, and it read them at least 80 ps worse than the
+slice's own run (runs: *Flat timing on the top with the clock trunk*). With the
+tighter budget the slice's own run keeps +112.7 ps of setup at SS against the
+specification's 530 ps (runs: *Rebuild from an empty build folder: the tree
+stage, the cluster input budget and the ECO's rule check*).
+
+Once the chains are stitched, paths from ``scan_in`` and to ``scan_out`` are
+false in ``func`` and ``mbist`` at every level, because no scan port carries
+data there (runs: *Scan ports in func and mbist*). In ``shift`` every port has
+2.0 ns.
+
+Every budget counts from the register whose clock arrival is nearest the mean
+over the level's registers at each corner. Before the clock tree the clocks
+are ideal and the budgets count from the clock edge. The tree stage reads the
+SDC again once the tree is built and balanced, so that repair works against
+the built tree. The ECO stage reads it again after its own clock steps,
+because sizing the gates moves the mean. Read once, the hub's first ECO mended
+hold against the old reference, and sign-off then found -37.7 ps at FF on 295
+port endpoints (runs: *ECO stage: held wires with their patches, budgets read
+again, and the top's slew pin*). In the top the partitions are blocks, so the
+mean is that of the top's own 1,267 registers on ``clk``. Flat timing reads
+the partitions' netlists and would take in their registers too, so it names
+the top-level register nearest the top's own mean as its reference and times
+the same budgets as the top's own run (runs: *Flat timing on the top with the
+clock trunk*).
 
 For example, a cluster input leaves 1111 - 33 - 530 = 548 ps from the slice
 pin to its input register, and a memory output leaves 1111 - 33 - 640 = 438 ps
-from the hub's channel output register to its pin.
+from the hub's channel output register to its pin. The derates on the clock
+latency come off both (*Latency and skew*).
+
+Flat timing does not close yet. It misses setup by 30.7 ps at SS in ``func``
+and ``mbist`` from ``cluster0_req_data[62]`` into slice 0, where the top's run
+through the slice's timing view reads +4.0 ps, so the view is optimistic on
+this path by at least 35 ps. Hold passes at FF by 0.6 ps. Moving the top's
+registers earlier gains setup on these ports and loses the same in hold, and
+the top's latency scales by about 0.6 from SS to FF, so the 31 ps needed at SS
+would cost some 19 ps at FF against 11.9 ps of hold there. No shift of the
+station taps alone closes both (runs: *Flat timing on the top with the clock
+trunk*).
