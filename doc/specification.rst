@@ -682,7 +682,10 @@ top, ECO of its base build           2%     1.39%                            *EC
 The hub's 1.16% sits at the clock buffer of staging SRAM 0, in a row that
 starts at the SRAM's halo. The ECO stage moves every clock buffer further than
 2.8 um from a strap of either supply to that strap, 17 cells in the hub, but
-its route failed LVS, so the hub's drop is not closed yet. The top came down
+its route failed LVS. With the same step in its tree stage, the hub built from
+an empty build folder reads 0.53% on VDD and 0.43% on VSS and signs off (runs:
+*Rebuild from an empty build folder: the tree stage, the cluster input budget
+and the ECO's rule check*). The top came down
 from 18.1% on VDD with the stock clock tree (runs: *Hub and top on the final
 views*) to 1.39% through the trunk, the denser straps and the 0.9 um halos
 (runs: *Top clock trunk*, and *ECO stage: held wires with their patches,

@@ -3,7 +3,9 @@
 
 SIGNOFF_CORES ?= 4
 SLICE_FINAL = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/base
-HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/base
+# The hub is signed off on its swap ECO (hold by threshold swaps, no routing) of the base build
+HUB_PLACED = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/base
+HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/swap
 # The top is signed off on its ECO (the driver of one slew pin), routed on the whole block
 TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/eco
 
@@ -24,7 +26,13 @@ signoff-slice-build:
 signoff-hub-build:
 	$(MAKE) --no-print-directory hub-place FLOW_VARIANT=base
 	$(MAKE) --no-print-directory hub-final FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
-	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=base FLOW_THREADS=$(HUB_LATE_THREADS)
+	# The swap ECO reads the base's extraction by sign-off, whose run needs a configuration of
+	# the base database: the hub's own with its paths taken back to base.
+	sed 's#/qos_hub/swap/#/qos_hub/base/#' signoff/qos_hub.toml > $(BUILD)/qos_hub_base.toml
+	signoff run $(BUILD)/qos_hub_base.toml --only parasitics --out $(BUILD)/signoff/qos_hub_base -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory hub-eco ECO_SOURCE=base ECO_VARIANT=swap ECO_SWAPS_ONLY=1 ECO_HOLD_MARGIN=3 \
+	  ECO_SPEF_DIR=$(abspath $(BUILD))/signoff/qos_hub_base/parasitics FLOW_THREADS=4
+	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=swap FLOW_THREADS=$(HUB_LATE_THREADS)
 
 # The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4,
 # its first build on the final views 8.
@@ -48,7 +56,7 @@ signoff-checks:
 	# Utilization is a placement target: the tree, hold repair and routing add to it later.
 	CHECK_LEVEL=slice CHECK_DATABASE=$(SLICE_FINAL)/3_place.odb CHECK_SETTINGS=flow/qos_slice/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
-	CHECK_LEVEL=hub CHECK_DATABASE=$(HUB_FINAL)/3_place.odb CHECK_SETTINGS=flow/qos_hub/config.mk \
+	CHECK_LEVEL=hub CHECK_DATABASE=$(HUB_PLACED)/3_place.odb CHECK_SETTINGS=flow/qos_hub/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=top CHECK_DATABASE=$(TOP_FINAL)/6_final.odb CHECK_SETTINGS=flow/qos_top/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl

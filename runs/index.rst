@@ -225,6 +225,24 @@ produce that figure. The records beside this page give the cause, the fix and th
      - fails (51 markers; 6 shorts, 223 corner spacing in the routing check)
      - not read
      - ECO stage: held wires with their patches, budgets read again, and the top's slew pin
+   * - slice, build from an empty folder (2026-12-24)
+     - final (GDS)
+     - +112.7 (sign-off, SS)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0
+     - 4,804 (sign-off)
+     - Rebuild from an empty build folder: the tree stage, the cluster input budget and the ECO's rule check
+   * - hub, build from an empty folder, swap ECO (2026-12-24)
+     - final (GDS)
+     - +15.3 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, worst corner)
+     - 0
+     - 0
+     - 8,476 (sign-off)
+     - Rebuild from an empty build folder: the tree stage, the cluster input budget and the ECO's rule check
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the

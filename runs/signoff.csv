@@ -1,4 +1,19 @@
 name,figure,value
+qos_hub,bench_cluster_snoops_per_kcycle,4000
+qos_hub,bench_mem_requests_per_kcycle,4000
+qos_hub,bench_release_latency_cycles,6
+qos_hub,cell_area_um2,8476.32
+qos_hub,core_area_um2,14983.1
+qos_hub,die_area_um2,15716.2
+qos_hub,excepted_endpoints,192
+qos_hub,exceptions,4
+qos_hub,hold_slack_ns,0.001122
+qos_hub,period_ns,1.111
+qos_hub,power_mw,24.6734
+qos_hub,setup_slack_ns,0.015274
+qos_hub,synth_cells,37109
+qos_hub,timed_endpoints,78696
+qos_hub,wire_length_um,394698
 qos_slice,bench_cluster_snoops_per_kcycle,4000
 qos_slice,bench_mem_requests_per_kcycle,4000
 qos_slice,bench_release_latency_cycles,6

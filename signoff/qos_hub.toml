@@ -3,9 +3,9 @@ include = "signoff/qos_hub.limits.toml"
 design = "designs/qos_hub.json"
 
 [files]
-synth = "build/flow/qos_hub/results/asap7/qos_hub/base/1_2_yosys.v"
-odb = "build/flow/qos_hub/results/asap7/qos_hub/base/6_final.odb"
-gds = "build/flow/qos_hub/results/asap7/qos_hub/base/6_final.gds"
+synth = "build/flow/qos_hub/results/asap7/qos_hub/swap/1_2_yosys.v"
+odb = "build/flow/qos_hub/results/asap7/qos_hub/swap/6_final.odb"
+gds = "build/flow/qos_hub/results/asap7/qos_hub/swap/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -17,7 +17,7 @@ lib = { slow = "build/partitions/qos_slice_slow.lib", typical = "build/partition
 [[macro]]
 name = "qos_hub"
 lef = "build/partitions/qos_hub.lef"
-gds = "build/flow/qos_hub/results/asap7/qos_hub/base/6_final.gds"
+gds = "build/flow/qos_hub/results/asap7/qos_hub/swap/6_final.gds"
 lib = { slow = "build/partitions/qos_hub_slow.lib", typical = "build/partitions/qos_hub_typ.lib", fast = "build/partitions/qos_hub_fast.lib" }
 
 [[macro]]

@@ -26,9 +26,9 @@ routed at the top.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | routed, GDS (build of 2026-12-22) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml`, 28 checks pass), against the figures that its run with `--record` wrote to `runs/signoff.csv` (runs: Hub and top on the final views) |
-| hub | rebuilt from the macro placement on (build of 2026-12-23): staging SRAMs both facing the logic, clock leaves split, higher M2 and M3 counts in global route (runs: Hub rebuilt); an ECO on it (gates sized, clock cells beside the straps, a new route of the changed nets) fixed port skew and IR but left opens and shorts, so the signed-off database stays the routed one (runs: ECO on the rebuilt hub); a second ECO (eco9) with the held wires' patches and the budgets read again (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) | whole run (`make hub-signoff`) on the routed database: FAIL on IR (1.16% on VSS), with hold (-0.4 ps on 2 scan links), port skew (128.9 ps at SS on 780 registers, from the clock leaf splits), slew (51 pins) and the record open; 24 checks pass, among them setup (+19.1 ps), clock slew (28.9 ps at TT), DRC, LVS, gate-level simulation and the mutant draw. On the ECO's database: port skew 53.6 ps and IR 0.45%/0.43% pass, LVS, routing and DRC fail (395 opens, 16 shorts), hold -37.7 ps at FF. On the second ECO: no opens, 6 shorts, 223 corner spacing markers, setup -35.5 ps on 3 gating checks, hold -10.6 ps at FF, 43 slew pins |
-| top | clock trunk round the hub with per-slice station taps, clk on the north edge above the gap west of the hub (runs: Top clock trunk); third build (48 um trunk segments, the rebuilt hub's views) routed to GDS as base, then its ECO (variant `eco`): the driver of `wire2235` from BUFx3 to BUFx8, two nets routed on the whole block (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) | on the ECO, every check but bench, coverage and mutants (their RTL runs stand, commit 90acb20), with DRC in a run of its own, build of 2026-12-23: setup +3.9 ps, hold +11.6 ps, electrical (no pin over the slew limit, 401.0 ps before), clocks, IR (1.39%), LVS, DRC (152 of 760 windows, 4,855 s), crossings and gate-level simulation pass; levels fails on the hub, goals and record on the bench figures these runs left out |
+| slice | rebuilt from synthesis in the build from an empty folder (2026-12-24, commit `ca2a8d7`): clock buffers beside the straps and the SDC read again in the tree stage, cluster inputs repaired against 630 ps (runs: Rebuild from an empty build folder) | whole run: FAIL on electrical (47 pins over the slew limit at SS, worst 349.7 ps, all on one 127-load select net that the flow's extraction read as met) and record (setup moved from +49.9 to +112.7 ps); the other 27 checks pass, among them hold (+5.9 ps at FF), clocks (port skew 21.5 ps), IR (0.26%), DRC, LVS, bench, coverage and mutants. The build of 2026-12-22, whose run passed (28 checks), is no longer on disk |
+| hub | rebuilt from synthesis in the build from an empty folder (2026-12-24, commit `ca2a8d7`): clock gates sized, bare inputs buffered, clock buffers beside the straps and the SDC read again in the tree stage; detailed route clean in 1 h 36 min at ten threads; then its swap ECO (variant `swap`: three launching flops from LVT to RVT for one scan link's hold, no wire changed) (runs: Rebuild from an empty build folder) | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --record`, 28 checks pass): setup +15.3 ps, hold +1.1 ps, port skew 51.7 ps, clock slew 29.0 ps at TT, no pin over the slew limit, IR 0.53%, DRC, LVS, bench, coverage and mutants; its figures are in `runs/signoff.csv` |
+| top | last built in the build of 2026-12-23 (its ECO `eco`, runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin), which is no longer on disk; in the build from an empty folder only an interim top on the partitions' tree-stage views was routed (runs: Rebuild from an empty build folder) | last whole run: on the ECO of 2026-12-23 every check but bench, coverage and mutants passed, levels failing on the hub. The interim top with the final views: setup +74.5 ps, hold -5.1 ps at FF on 8 endpoints, 26 slew pins; not a sign-off database |
 
 ## Known weaknesses
 
@@ -39,24 +39,23 @@ routed at the top.
   and reset checks).
 - The ECO stage on a routed partition routes its changed nets with every other net's wires held
   as special wiring (`flow/common/eco_route.tcl`, rounds in `flow/common/eco_finish.tcl`). The
-  held wiring now keeps the router's patches, whose absence caused the first hub ECO's shorts,
-  and the wires of swapped cells are restored, so no net is left open. On the hub's second ECO
-  the router reported 0 violations, yet sign-off found 6 shorts on resized gates' clock nets and
-  223 corner spacing markers, which suggests that the router does not check corner spacing
-  against fixed shapes (not confirmed), and the held clock wires lose their non-default rule. The whole-block route (`ECO_ROUTE_HELD=0`)
-  checks everything but took 43 min for two nets on the top, and on the hub was stopped after
-  2 h 18 min at 1,270 markers. The ECO's own timing reads rerouted nets on their old wires, so a
-  second pass on the new extraction is needed (runs: ECO stage: held wires with their patches,
-  budgets read again, and the top's slew pin).
+  router then misses corner spacing against the held wires: on a one-buffer ECO of the slice it
+  reported no violation and its own checker found five such markers (runs: Rebuild from an
+  empty build folder). The stage now runs that checker in 20 um tiles after each held round and
+  fails when markers remain, since rerouting the marked nets, alone or with their neighbours,
+  did not converge. The whole-block route (`ECO_ROUTE_HELD=0`) checks everything but repeats a
+  full detailed route, and on the slice it stopped on `DRT-1231` at pins of untouched nets. So
+  only threshold swaps (`ECO_SWAPS_ONLY=1`), which change no wire, are a working ECO today; the
+  hub's sign-off database is such an ECO.
 - The top's clock trunk goes round the hub, because global routing put no guide over the hub on
   any layer (cause not found), so the top's clock latency is 550 to 650 ps at SS and the 5%
   derates on it cost the input ports' budgets. The hub's pin padding and the trunk scale
   differently between corners, so the hub sits 15 to 35 ps early at FF (runs: Top clock trunk).
-- The hub's rebuild left 51 slew pins at SS (two scan enable nets in `g_slice[1].g_channel[0]`,
-  a BUFx10 driving 93 SE pins at 398.9 ps routed, which global route's repair read as met) and
-  one scan input without a port buffer (the restitch hangs a chain head on the port). The flow's
-  tree stage now sizes the clock gates and buffers bare input ports (`flow/common/post_cts.tcl`,
-  tried on the placed hub only); the scan enable nets are not fixed in the flow.
+- The flow's own extraction reads the slew of large nets lower than sign-off does. In the
+  build of 2026-12-24 the hub's scan enable nets, which the rebuild of 2026-12-23 failed with 51
+  pins, pass at 317.2 ps at worst, but the slice fails on one select net of 127 loads at 349.7 ps
+  that the flow read as met, and at global route the flow read about 200 ps on the hub's largest
+  scan enable nets (runs: Rebuild from an empty build folder). No fanout limit is set in the flow.
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off run
   does; counted from all registers of the flat netlist (the SDC's mean there) they move 73 ps
   earlier at SS and 43.5 ps at FF, and hold then fails instead (-31.5 ps at FF). Either way the
@@ -89,15 +88,15 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | cluster snoops per kcycle | at least 3960 | 4000 | same |
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
-| setup at SS, slice | 0 ps | +49.9 ps routed, every mode | slice sign-off run (runs: Routed slice and hub) |
-| setup at SS, hub | 0 ps | +19.1 ps routed; hold -0.4 ps at FF on 2 scan links | hub whole run on its rebuild of 2026-12-23 (runs: Hub rebuilt) |
+| setup at SS, slice | 0 ps | +112.7 ps routed, every mode | slice whole run of 2026-12-24 (runs: Rebuild from an empty build folder) |
+| setup at SS, hub | 0 ps | +15.3 ps routed (swap ECO) | hub whole run of 2026-12-24, SIGNOFF PASS (runs: Rebuild from an empty build folder) |
 | setup at SS, top | 0 ps | +3.9 ps in sign-off (its ECO on trunk5); -59.3 ps before the trunk | top run of 2026-12-23 with every check but bench, coverage and mutants (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) |
-| hold at FF | 0 ps | slice +8.1 ps, hub -0.4 ps, top +11.6 ps (its ECO on trunk5; -40.6 ps before the trunk) | runs: Hub rebuilt; the top run above |
+| hold at FF | 0 ps | slice +5.9 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +11.6 ps (its ECO on trunk5 of 2026-12-23; -40.6 ps before the trunk) | runs: Rebuild from an empty build folder; the top run above |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.77%; hub 1.16% on VSS at its rebuild (0.43% after the ECO, whose route failed LVS); top 1.39% (its ECO on trunk5; 18.1% before the trunk) | runs: Hub rebuilt; ECO on the rebuilt hub; the top run above |
+| static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53% (2026-12-24); top 1.39% (its ECO on trunk5 of 2026-12-23; 18.1% before the trunk) | runs: Rebuild from an empty build folder; the top run above |
 | flat timing across levels | closes in every mode | fails in func and mbist at SS: setup -30.7 ps from `cluster0_req_data[62]` into slice 0; hold +0.6 ps at FF and shift pass | `make flat-timing` on the netlists of the top's trunk5 build, the rebuilt hub and the slice (runs: Flat timing on the top with the clock trunk) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
