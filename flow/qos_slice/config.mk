@@ -31,5 +31,10 @@ export SCAN_PORT_EDGE = north
 # Clock tree
 export HOLD_SLACK_MARGIN = 15
 
+# Slew repaired to 80% of the limit. Global route read no slew miss, and the routed build of
+# commit ca2a8d7 had 47 pins up to 349.7 ps against 320 on one 127-load select net, 9% over
+# (runs: Slice slew and the top's long nets).
+export SLEW_MARGIN = 20
+
 # Routing
 export MAX_ROUTING_LAYER = M5
