@@ -63,6 +63,14 @@ if {[llength $register_files]} {
   set_timing_derate -early 0.90 -cell_delay $register_files
   set_timing_derate -late 1.10 -cell_delay $register_files
 }
+# Implementation flow only: the partitions' views launch 10% early for hold instead of 5%. Flat
+# timing read the hub's clock-to-output 7 ps faster than its view (-3.5 ps of hold at FF into
+# g_link[2].u_credit, where the top's own sign-off had +2.2), and the routed top lost 18 ps of
+# the flow's hold margin on those paths (runs: Slice slew and the top's long nets).
+set partition_views [get_lib_cells -quiet {*/qos_hub */qos_slice}]
+if {$scan_free && [llength $partition_views]} {
+  set_timing_derate -early 0.90 -cell_delay $partition_views
+}
 
 # Port groups
 set cluster_inputs [get_ports {cluster*_req_valid cluster*_req_data[*] cluster*_snp_credit}]

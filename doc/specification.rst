@@ -881,15 +881,18 @@ against zero.
 ============ ===================== ====================== ===============
 Stage        ``HOLD_SLACK_MARGIN`` ``SETUP_SLACK_MARGIN`` ``SLEW_MARGIN``
 ============ ===================== ====================== ===============
-slice flow   15 ps                 flow default           flow default
+slice flow   15 ps                 flow default           20%
 hub flow     10 ps                 30 ps                  20%
-top flow     20 ps                 flow default           20%
+top flow     20 ps                 flow default           40%
 ECO stage    5 ps                  0 ps                   10%
 ============ ===================== ====================== ===============
 
 * With 15 ps of hold margin and the flow's defaults otherwise, the routed slice
   keeps +49.9 ps of setup at SS and +8.1 ps of hold at FF (runs: *Routed slice
-  and hub*).
+  and hub*). Its rebuild from an empty folder then had 47 pins over the slew
+  limit, worst 349.7 ps, on one select net of 127 loads that global route read
+  as met. With 20% of slew margin global route buffers that net, and the slice's
+  worst slew is 245.2 ps (runs: *Slice slew and the top's long nets*).
 * The hub's chains are stitched by clock leaf, and no link inside a leaf falls
   below 10 ps. A margin of 15 ps still padded such links, with 2,516 hold
   buffers after the tree against 674 at 10 ps (runs: *Hub scan chains stitched
@@ -910,6 +913,15 @@ ECO stage    5 ps                  0 ps                   10%
   repair allows. At 20 ps, with the repair after the tree allowed buffers up to
   40% of the cells, the signed-off top holds +11.6 ps at FF (runs: *ECO stage:
   held wires with their patches, budgets read again, and the top's slew pin*).
+* The top built on the final views had 21 driver pins over the slew limit,
+  worst 400.7 ps, in the configuration bus into ``u_slice3``: long parallel
+  wires whose coupling the estimate leaves out (25 fF extracted against 15 fF
+  from the layer's value on the worst). Its slew margin is therefore 40%, which
+  makes the repair aim at 192 ps. Flat timing also read the hub's outputs 7 ps
+  earlier than its fast view, and failed hold by 3.5 ps into a station, so in
+  the flow only the partitions' views get an early derate of 0.90 instead of
+  0.95 (``constraints/qos_top.sdc``), which puts some 12 ps more of hold repair
+  on the paths they launch (runs: *Slice slew and the top's long nets*).
 * The ECO stage's margins are below the flow's, so that it mends only the
   misses and the endpoints next to them.
 
@@ -943,9 +955,8 @@ The slice's flow repairs its cluster inputs against 630 ps rather than 530 ps.
 Flat timing derates the top's whole clock latency on these paths, which the
 slice's budget cannot see, and it read them at least 80 ps worse than the
 slice's own run (runs: *Flat timing on the top with the clock trunk*). With the
-tighter budget the slice's own run keeps +112.7 ps of setup at SS against the
-specification's 530 ps (runs: *Rebuild from an empty build folder: the tree
-stage, the cluster input budget and the ECO's rule check*).
+tighter budget the slice's own run keeps +121.1 ps of setup at SS against the
+specification's 530 ps (runs: *Slice slew and the top's long nets*).
 
 Once the chains are stitched, paths from ``scan_in`` and to ``scan_out`` are
 false in ``func`` and ``mbist`` at every level, because no scan port carries

@@ -6,8 +6,8 @@ SLICE_FINAL = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/base
 # The hub is signed off on its swap ECO (hold by threshold swaps, no routing) of the base build
 HUB_PLACED = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/base
 HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/swap
-# The top is signed off on its ECO (the driver of one slew pin), routed on the whole block
-TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/eco
+# The top is signed off on its base build: with the slew margin of 40% it needs no ECO
+TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/base
 
 .PHONY: signoff signoff-partitions signoff-top signoff-checks
 
@@ -35,12 +35,11 @@ signoff-hub-build:
 	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=swap FLOW_THREADS=$(HUB_LATE_THREADS)
 
 # The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4,
-# its first build on the final views 8.
+# its first build on the final views 8, and the build of the release figures 10.
 TOP_THREADS ?= 10
 signoff-top:
 	$(MAKE) --no-print-directory top-route TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory top-final TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
-	$(MAKE) --no-print-directory top-eco TOP_VARIANT=eco TOP_ECO_SOURCE=base ECO_ROUTE_HELD=0 FLOW_THREADS=4
 	signoff run signoff/qos_top.toml --out $(BUILD)/signoff/qos_top -j $(SIGNOFF_CORES)
 
 # Targets that the command does not measure

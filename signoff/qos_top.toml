@@ -3,9 +3,9 @@ include = "signoff/qos_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow_top/results/asap7/qos_top/eco/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/qos_top/eco/6_final.odb"
-gds = "build/flow_top/results/asap7/qos_top/eco/6_final.gds"
+synth = "build/flow_top/results/asap7/qos_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/qos_top/base/6_final.odb"
+gds = "build/flow_top/results/asap7/qos_top/base/6_final.gds"
 
 # Hardened partitions and their memories
 [[macro]]

@@ -81,8 +81,13 @@ export POST_CTS_TCL = $(FLOW_DESIGN)/post_cts.tcl
 # pins were over the slew limit (worst 422 ps). A margin of 30 ps left -7.3 ps in the flow's own
 # final report, and with the shorter trunk segments it asked for more hold buffers than repair
 # allows (RSZ-0060), so the repair after the tree may add buffers up to 40% of the cells.
+# The slew margin went from 20% to 40% after the build on the final views of 2026-12-24: global
+# route read no slew miss, and the routed top had 21 driver pins over 320 ps, worst 400.7 ps at
+# an INVx1 on 85 um of M6 into u_slice3's configuration pins. Beside its neighbours in the bus the
+# extraction gave that net 25 fF, where the platform's M6 value gives 15 fF for its length
+# (runs: Slice slew and the top's long nets).
 export HOLD_SLACK_MARGIN = 20
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 40
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DESIGN)/pre_global_route.tcl
@@ -99,6 +104,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DESIGN)/pre_final_report.tcl
 # The partitions' own GDS goes into the merge once their flow has written it. Until then
 # the top's GDS holds them as abstracts only.
 SLICE_GDS = $(TOP_ROOT)/build/flow/qos_slice/results/asap7/qos_slice/base/6_final.gds
-HUB_GDS = $(TOP_ROOT)/build/flow/qos_hub/results/asap7/qos_hub/base/6_final.gds
+# The hub is merged from its sign-off variant, swap (threshold swaps of the base build).
+HUB_GDS = $(TOP_ROOT)/build/flow/qos_hub/results/asap7/qos_hub/swap/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS) $(HUB_GDS))
 export GDS_ALLOW_EMPTY = fake.*$(if $(wildcard $(SLICE_GDS)),,|qos_slice)$(if $(wildcard $(HUB_GDS)),,|qos_hub)
