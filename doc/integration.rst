@@ -63,7 +63,10 @@ the slices'                         577.6       363.0
 the hub's                           467.6       293.7
 =================================== =========== ===========
 
-The insertion of ``hclk`` has no figure in a run record yet.
+On the signed-off top of 2026-12-24 flat timing puts the mean arrival at the top's own
+registers at 581.7 ps at SS and 364.4 ps at FF for ``clk``, and 90.8 ps and 57.0 ps for
+``hclk`` (*Slice slew and the top's long nets*); the split by level above was not read for that
+build.
 
 
 Resets
@@ -182,33 +185,29 @@ Closure
      - Figures
      - Run record
    * - slice
-     - setup +49.9 ps at SS, hold +8.1 ps at FF, port skew 17.8 ps
-     - *Scan ports in func and mbist*
-   * - hub
-     - setup +19.1 ps at SS, hold -0.4 ps at FF on 2 scan links, port skew
-       128.9 ps at SS on 780 registers against at most 55.6 ps
-     - *Hub rebuilt: staging SRAMs, clock leaves and routing layers*
-   * - hub, ECO
-     - port skew 53.6 ps, but its route left opens and shorts, so the
-       signed-off database stays the routed one
-     - *ECO on the rebuilt hub: clock gates, scan enable, port buffer, clock
-       cells and the route*
+     - setup +121.1 ps at SS, hold +6.1 ps at worst, port skew 21.7 ps
+     - *Slice slew and the top's long nets*
+   * - hub (swap ECO)
+     - setup +15.3 ps at SS, hold +1.1 ps at worst, port skew 51.7 ps
+       against at most 55.6 ps
+     - *Rebuild from an empty build folder: the tree stage, the cluster input
+       budget and the ECO's rule check*
    * - top
-     - setup +4.0 ps at SS, hold +11.8 ps at FF, with the partitions as
-       timing views
-     - *Runs* (row trunk5) and *Flat timing on the top with the clock trunk*
+     - setup +80.0 ps at SS, hold +12.5 ps at FF, port skew 16.6 ps, with the
+       partitions as timing views
+     - *Slice slew and the top's long nets*
    * - flat
-     - func and mbist at SS: setup -30.7 ps from ``cluster0_req_data[62]``
-       into ``u_slice0``. Hold +0.6 ps at FF, shift passes.
-     - *Flat timing on the top with the clock trunk*
+     - passes in func, shift and mbist: setup +49.9 ps at SS from
+       ``cluster2_req_valid`` into ``u_slice2``, hold +5.3 ps at FF from a
+       hub output into a station
+     - *Slice slew and the top's long nets*
 
-The cluster inputs have the least room. Flat timing misses on them by 30.7 ps
-where the top's run through the slice's timing view reads +4.0 ps, so the view
-is optimistic on this path by at least 35 ps at SS. Most of the miss comes from
-the 5% derates on some 600 ps of clock latency and from the top's registers
-sitting 34 ps after the slices' mean (*Flat timing on the top with the clock
-trunk*). The SoC should not count on any margin at the cluster inputs until
-flat timing closes.
+The cluster inputs have the least room. The slice repairs them in its flow
+against 630 ps, where its budget is 530 ps, because flat timing derates the
+top's whole clock latency on them and read them at least 80 ps worse than the
+slice's own run (*Flat timing on the top with the clock trunk*). With that,
+flat timing keeps +49.9 ps at SS on them. The hub's outputs into the stations
+have the least hold room, +5.3 ps at FF in flat timing.
 
 
 Power

@@ -243,6 +243,42 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0
      - 8,476 (sign-off)
      - Rebuild from an empty build folder: the tree stage, the cluster input budget and the ECO's rule check
+   * - top, base on the final views (2026-12-24, slew margin 20%)
+     - GDS
+     - +73.4 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF); -3.5 flat
+     - 0
+     - not run
+     - not read
+     - Slice slew and the top's long nets
+   * - top, trial (slew margin 40%, partition views derated 0.90 early in the flow)
+     - GDS
+     - +73.9 (sign-off, SS)
+     - 0
+     - +15.7 (sign-off, FF); +5.3 flat
+     - 0
+     - not run
+     - not read
+     - Slice slew and the top's long nets
+   * - slice, slew margin 20% (2026-12-24)
+     - final (GDS)
+     - +121.1 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, worst corner)
+     - 0
+     - 0
+     - 4,805 (sign-off)
+     - Slice slew and the top's long nets
+   * - top, base on the slice's new views (2026-12-24)
+     - final (GDS)
+     - +80.0 (sign-off, SS)
+     - 0
+     - +12.5 (sign-off, FF); +5.3 flat
+     - 0
+     - 0
+     - 1,349 (sign-off)
+     - Slice slew and the top's long nets
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
@@ -252,5 +288,6 @@ runs, *The bist run's stuck-at cell at gate level* (the fault the bench never ar
 flattened netlist), *The hub's mutant draw and five new tests*, *Surviving mutants of the hub's and the top's draws*
 (a new BIST test and six equivalence proofs), *Stage test of the ECO on a routed partition*
 (threshold swaps work, the window route does not finish yet), *Scan ports in func and mbist*,
-*ECO on the rebuilt hub*, *Flat timing on the top with the clock trunk* and *ECO stage: held
-wires with their patches, budgets read again, and the top's slew pin*.
+*ECO on the rebuilt hub*, *Flat timing on the top with the clock trunk*, *ECO stage: held
+wires with their patches, budgets read again, and the top's slew pin* and *Slice slew and the
+top's long nets*.

@@ -29,3 +29,19 @@ qos_slice,setup_slack_ns,0.121087
 qos_slice,synth_cells,31494
 qos_slice,timed_endpoints,32209
 qos_slice,wire_length_um,187155
+qos_top,bench_cluster_snoops_per_kcycle,4000
+qos_top,bench_mem_requests_per_kcycle,4000
+qos_top,bench_release_latency_cycles,6
+qos_top,cell_area_um2,1349.12
+qos_top,core_area_um2,72147.9
+qos_top,die_area_um2,73371
+qos_top,excepted_endpoints,1036
+qos_top,exceptions,10
+qos_top,hold_slack_ns,0.012515
+qos_top,max_delays_ns,11.111
+qos_top,period_ns,1.111
+qos_top,power_mw,150.086
+qos_top,setup_slack_ns,0.080001
+qos_top,synth_cells,5347
+qos_top,timed_endpoints,13875
+qos_top,wire_length_um,169281

@@ -10,13 +10,16 @@ partition and 18 SRAM macros, with scan and memory BIST.
 
 ![Top layout: four slices along the south edge, the hub above them with its two staging SRAMs at the west end, the top's logic west of the hub and in the strip above the slices, and the keep-out at the north-east corner](runs/qos_top_layout.png)
 
-The picture is the routed top that the sign-off configuration names, the ECO (variant `eco`) of its third build with
-the clock trunk (the build of 2026-12-23, die 370.2 x 198.2 um), with the rebuilt hub's SRAMs,
-drawn by `flow/qos_top/image.py` (`make top-image TOP_VARIANT=eco`); grey marks are the top's
-own cells and red its clock buffers, and the trunk runs down the gap west of the hub and along
-the station strip.
+The picture is the routed top that the sign-off configuration names (variant `base` of
+2026-12-24, die 370.2 x 198.2 um), with the partitions' SRAMs, drawn by `flow/qos_top/image.py`
+(`make top-image TOP_VARIANT=base FLOW_VARIANT=base`); grey marks are the top's own cells and
+red its clock buffers, and the trunk runs down the gap west of the hub and along the station
+strip.
 
-The design is **not signed off**. The open items are listed below and in `signoff/pending`.
+Each level has a whole sign-off run that gives **SIGNOFF PASS** (slice, hub and top, 2026-12-24,
+see Status), and flat timing passes in every mode at SS and FF. These runs were made stage by
+stage with the committed flow in one build folder, not by one `make signoff` from an empty
+folder, and release 1.0 has not been made; both are still open. `signoff/pending` is empty.
 
 ## Status
 
@@ -26,9 +29,9 @@ routed at the top.
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | rebuilt from synthesis in the build from an empty folder (2026-12-24, commit `ca2a8d7`): clock buffers beside the straps and the SDC read again in the tree stage, cluster inputs repaired against 630 ps (runs: Rebuild from an empty build folder) | whole run: FAIL on electrical (47 pins over the slew limit at SS, worst 349.7 ps, all on one 127-load select net that the flow's extraction read as met) and record (setup moved from +49.9 to +112.7 ps); the other 27 checks pass, among them hold (+5.9 ps at FF), clocks (port skew 21.5 ps), IR (0.26%), DRC, LVS, bench, coverage and mutants. The build of 2026-12-22, whose run passed (28 checks), is no longer on disk |
-| hub | rebuilt from synthesis in the build from an empty folder (2026-12-24, commit `ca2a8d7`): clock gates sized, bare inputs buffered, clock buffers beside the straps and the SDC read again in the tree stage; detailed route clean in 1 h 36 min at ten threads; then its swap ECO (variant `swap`: three launching flops from LVT to RVT for one scan link's hold, no wire changed) (runs: Rebuild from an empty build folder) | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --record`, 28 checks pass): setup +15.3 ps, hold +1.1 ps, port skew 51.7 ps, clock slew 29.0 ps at TT, no pin over the slew limit, IR 0.53%, DRC, LVS, bench, coverage and mutants; its figures are in `runs/signoff.csv` |
-| top | last built in the build of 2026-12-23 (its ECO `eco`, runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin), which is no longer on disk; in the build from an empty folder only an interim top on the partitions' tree-stage views was routed (runs: Rebuild from an empty build folder) | last whole run: on the ECO of 2026-12-23 every check but bench, coverage and mutants passed, levels failing on the hub. The interim top with the final views: setup +74.5 ps, hold -5.1 ps at FF on 8 endpoints, 26 slew pins; not a sign-off database |
+| slice | rebuilt from synthesis in the build from an empty folder (2026-12-24, commit `ca2a8d7`), then from global placement with a slew margin of 20% (commit `b46d774`), which buffered the one 127-load select net that had failed slew (runs: Slice slew and the top's long nets) | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks): setup +121.1 ps, hold +6.1 ps, worst slew 245.2 ps, port skew 21.7 ps, clock slew 22.9 ps at TT, IR 0.26%, DRC, LVS, bench, coverage and mutants; its figures are in `runs/signoff.csv` |
+| hub | rebuilt from synthesis in the build from an empty folder (2026-12-24, commit `ca2a8d7`): detailed route clean in 1 h 36 min at ten threads; then its swap ECO (variant `swap`: three launching flops from LVT to RVT for one scan link's hold, no wire changed) (runs: Rebuild from an empty build folder) | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --record`, 28 checks): setup +15.3 ps, hold +1.1 ps, port skew 51.7 ps, clock slew 29.0 ps at TT, no pin over the slew limit (worst 317.2 ps), IR 0.53%, DRC, LVS, bench, coverage and mutants; its figures are in `runs/signoff.csv` |
+| top | built from synthesis at ten threads on the final views of the slice and the hub (variant `base`, 2026-12-24), with a slew margin of 40% and, in the flow only, an early derate of 0.90 on the partitions' views; no ECO (runs: Slice slew and the top's long nets) | **SIGNOFF PASS** (`signoff run signoff/qos_top.toml --record`, 29 checks, levels among them): setup +80.0 ps, hold +12.5 ps, worst slew 299.4 ps, port skew 16.6 ps, IR 1.39%, DRC (1,815 s), LVS, bench, coverage and mutants; its figures are in `runs/signoff.csv`. Flat timing passes in every mode and `make signoff-checks` passes on it |
 
 ## Known weaknesses
 
@@ -51,16 +54,23 @@ routed at the top.
   any layer (cause not found), so the top's clock latency is 550 to 650 ps at SS and the 5%
   derates on it cost the input ports' budgets. The hub's pin padding and the trunk scale
   differently between corners, so the hub sits 15 to 35 ps early at FF (runs: Top clock trunk).
-- The flow's own extraction reads the slew of large nets lower than sign-off does. In the
-  build of 2026-12-24 the hub's scan enable nets, which the rebuild of 2026-12-23 failed with 51
-  pins, pass at 317.2 ps at worst, but the slice fails on one select net of 127 loads at 349.7 ps
-  that the flow read as met, and at global route the flow read about 200 ps on the hub's largest
-  scan enable nets (runs: Rebuild from an empty build folder). No fanout limit is set in the flow.
+- Global route's estimate reads the slew of large and long nets lower than routing gives: the
+  slice's 127-load select net rose 9% past the limit, and the top's long bus wires into
+  `u_slice3` up to 25% past it, from coupling the estimate leaves out. The fix is margin, not a
+  better estimate: 20% in the partitions and 40% in the top. The hub's worst slew is 317.2 ps
+  against 320 and the top's 299.4 ps (runs: Slice slew and the top's long nets). No fanout
+  limit is set in the flow.
+- The partitions' fast views put the hub's outputs 7 ps later than flat timing does, which hid
+  a hold miss of -3.5 ps into a station. The cause inside the views was not traced (writing
+  them from sign-off's extraction changed nothing, since its corners share one extraction); the
+  top's flow instead derates the views' launch by 10% early instead of 5% for its hold repair
+  only. Flat timing then holds +5.3 ps at FF, the least of any mode (runs: Slice slew and the
+  top's long nets).
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off run
-  does; counted from all registers of the flat netlist (the SDC's mean there) they move 73 ps
-  earlier at SS and 43.5 ps at FF, and hold then fails instead (-31.5 ps at FF). Either way the
-  cluster inputs' window is tight: the top's clock latency of some 600 ps under 5% derates and
-  station taps 34 ps after the slices' mean (runs: Flat timing on the top with the clock trunk).
+  does; counted from all registers of the flat netlist (the SDC's mean there) they would move
+  73 ps earlier at SS and 43.5 ps at FF (runs: Flat timing on the top with the clock trunk).
+  The cluster inputs keep the least setup room in flat timing, +49.9 ps at SS, which the slice
+  earns by repairing them against 630 ps in its flow where the specification gives 530 ps.
 - The duplicates tool finds, in this build's changes, the new filter of scan chain heads in
   `flow/common/check_place.tcl` repeating the shape of the clock-gate filter beside it, and the
   buffer clones of `flow/common/split_leaves.tcl` repeating the SRAM leaf buffer of
@@ -88,16 +98,17 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | cluster snoops per kcycle | at least 3960 | 4000 | same |
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
-| setup at SS, slice | 0 ps | +112.7 ps routed, every mode | slice whole run of 2026-12-24 (runs: Rebuild from an empty build folder) |
+| setup at SS, slice | 0 ps | +121.1 ps routed, every mode | slice whole run of 2026-12-24 on commit `b46d774`, SIGNOFF PASS (runs: Slice slew and the top's long nets) |
 | setup at SS, hub | 0 ps | +15.3 ps routed (swap ECO) | hub whole run of 2026-12-24, SIGNOFF PASS (runs: Rebuild from an empty build folder) |
-| setup at SS, top | 0 ps | +3.9 ps in sign-off (its ECO on trunk5); -59.3 ps before the trunk | top run of 2026-12-23 with every check but bench, coverage and mutants (runs: ECO stage: held wires with their patches, budgets read again, and the top's slew pin) |
-| hold at FF | 0 ps | slice +5.9 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +11.6 ps (its ECO on trunk5 of 2026-12-23; -40.6 ps before the trunk) | runs: Rebuild from an empty build folder; the top run above |
+| setup at SS, top | 0 ps | +80.0 ps routed, with the partitions as timing views (worst `cluster2_req_valid` into `u_slice2`) | top whole run of 2026-12-24 (runs: Slice slew and the top's long nets) |
+| hold at FF | 0 ps | slice +6.1 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +12.5 ps | the three whole runs of 2026-12-24 (runs: Slice slew and the top's long nets; Rebuild from an empty build folder) |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
+| cells as placed | about 112,000 in all (slice about 20,000 each, hub about 22,000, top about 10,000) | slice 34,844 each, hub 42,802, top 9,901: 192,079 in all, of which 155,475 are logic cells (buffers, taps, fill and ties aside: slice 29,162, hub 33,869, top 4,958) | the three whole runs of 2026-12-24 (placed_cells and logic_cells) |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53% (2026-12-24); top 1.39% (its ECO on trunk5 of 2026-12-23; 18.1% before the trunk) | runs: Rebuild from an empty build folder; the top run above |
-| flat timing across levels | closes in every mode | fails in func and mbist at SS: setup -30.7 ps from `cluster0_req_data[62]` into slice 0; hold +0.6 ps at FF and shift pass | `make flat-timing` on the netlists of the top's trunk5 build, the rebuilt hub and the slice (runs: Flat timing on the top with the clock trunk) |
+| static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53%, top 1.39% (VDD; 1.26% on VSS) | the three whole runs of 2026-12-24 |
+| flat timing across levels | closes in every mode | passes in func, shift and mbist at SS and FF: setup +49.9 ps at SS (cluster inputs), hold +5.3 ps at FF (a hub output into a station) | `make flat-timing` on the netlists and extraction of the three whole runs of 2026-12-24 (runs: Slice slew and the top's long nets) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 29 of 30 and 20 of 20 (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
