@@ -9,15 +9,25 @@ HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/swap
 # The top is signed off on its base build: with the slew margin of 40% it needs no ECO
 TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/base
 
-.PHONY: signoff signoff-partitions signoff-top signoff-checks
+.PHONY: signoff signoff-levels signoff-slice signoff-hub signoff-top signoff-checks
 
-signoff: signoff-partitions signoff-top signoff-checks
+# SIGNOFF_FLAGS go to every level's sign-off run, for example "--release --record" for a release.
+SIGNOFF_FLAGS ?=
+# The top's run starts once nothing else is running
+SIGNOFF_TOP_CORES ?= 8
 
-# The partitions run side by side; their views feed the top
-signoff-partitions:
-	$(MAKE) --no-print-directory -j 2 signoff-slice-build signoff-hub-build
-	signoff run signoff/qos_slice.toml --out $(BUILD)/signoff/qos_slice -j $(SIGNOFF_CORES)
-	signoff run signoff/qos_hub.toml --out $(BUILD)/signoff/qos_hub -j $(SIGNOFF_CORES)
+# The levels run side by side as far as their inputs allow: the slice's sign-off while the hub is
+# built, the hub's while the top is built on both partitions' views. The checks come last.
+signoff:
+	$(MAKE) --no-print-directory -j 3 signoff-levels
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-levels: signoff-slice signoff-hub signoff-top
+
+signoff-slice: signoff-slice-build
+	signoff run signoff/qos_slice.toml --out $(BUILD)/signoff/qos_slice -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+signoff-hub: signoff-hub-build
+	signoff run signoff/qos_hub.toml --out $(BUILD)/signoff/qos_hub -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-slice-build signoff-hub-build
 signoff-slice-build:
@@ -35,12 +45,13 @@ signoff-hub-build:
 	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=swap FLOW_THREADS=$(HUB_LATE_THREADS)
 
 # The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4,
-# its first build on the final views 8, and the build of the release figures 10.
+# its first build on the final views 8, and the build of the release figures 10. It needs both
+# partitions' views, not their sign-off runs.
 TOP_THREADS ?= 10
-signoff-top:
+signoff-top: signoff-slice-build signoff-hub-build
 	$(MAKE) --no-print-directory top-route TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
 	$(MAKE) --no-print-directory top-final TOP_VARIANT=base FLOW_THREADS=$(TOP_THREADS)
-	signoff run signoff/qos_top.toml --out $(BUILD)/signoff/qos_top -j $(SIGNOFF_CORES)
+	signoff run signoff/qos_top.toml --out $(BUILD)/signoff/qos_top -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS)
 
 # Targets that the command does not measure
 signoff-checks:
