@@ -7,8 +7,10 @@ FLOW_THREADS ?= 4
 HUB_LATE_THREADS ?= 10
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line. The flow's makefile runs
+# one step at a time (-j 1): in a parallel make it finds no rule for the SDC that a step writes
+# beside its database (2_1_floorplan.sdc), as the first make signoff with -j 3 showed.
+flow_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD)/flow/$(1) FLOW_VARIANT=$(2) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Stages per partition

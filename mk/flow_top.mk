@@ -22,7 +22,8 @@ top-views:
 	  openroad -no_init -exit -threads 1 flow/qos_top/partition_view.tcl > $(INTERIM_VIEWS)/$${design}_$$corner.log 2>&1 || exit 1; \
 	done; done
 
-top_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/qos_top/config.mk \
+# One step at a time, as for the partitions (mk/flow.mk)
+top_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/qos_top/config.mk \
 	WORK_HOME=$(TOP_BUILD) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	PARTITION_VIEWS=$(abspath $(TOP_VIEWS)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
