@@ -209,6 +209,15 @@ slice's own run (*Flat timing on the top with the clock trunk*). With that,
 flat timing keeps +49.9 ps at SS on them. The hub's outputs into the stations
 have the least hold room, +5.3 ps at FF in flat timing.
 
+The partitions' Liberty views hold one value for each arc, which at FF lies
+about 3% later than the partition's own early analysis and flat timing (7 ps
+on a 250 ps clock-to-output of the hub), because the kit's pin capacitances are
+ranges (*The partitions' fast views and hold at the top*). Timing hold at the
+SoC with these views should derate their early arcs by a further 3%, or time
+the block flat. The top's sign-off times them with the 5% early derate of its
+SDC, so its hold on paths launched in a partition reads up to 7 ps optimistic;
+flat timing, part of ``make signoff``, is the figure for those paths.
+
 
 Power
 =====

@@ -289,5 +289,5 @@ flattened netlist), *The hub's mutant draw and five new tests*, *Surviving mutan
 (a new BIST test and six equivalence proofs), *Stage test of the ECO on a routed partition*
 (threshold swaps work, the window route does not finish yet), *Scan ports in func and mbist*,
 *ECO on the rebuilt hub*, *Flat timing on the top with the clock trunk*, *ECO stage: held
-wires with their patches, budgets read again, and the top's slew pin* and *Slice slew and the
-top's long nets*.
+wires with their patches, budgets read again, and the top's slew pin*, *Slice slew and the
+top's long nets* and *The partitions' fast views and hold at the top*.

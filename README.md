@@ -61,11 +61,14 @@ routed at the top.
   against 320 and the top's 299.4 ps (runs: Slice slew and the top's long nets). No fanout
   limit is set in the flow.
 - The partitions' fast views put the hub's outputs 7 ps later than flat timing does, which hid
-  a hold miss of -3.5 ps into a station. The cause inside the views was not traced (writing
-  them from sign-off's extraction changed nothing, since its corners share one extraction); the
-  top's flow instead derates the views' launch by 10% early instead of 5% for its hold repair
-  only. Flat timing then holds +5.3 ps at FF, the least of any mode (runs: Slice slew and the
-  top's long nets).
+  a hold miss of -3.5 ps into a station in an earlier build. Traced on 2026-12-24 (runs: The
+  partitions' fast views and hold at the top): `write_timing_model` keeps one value for each
+  arc, and the hub's early and late analyses differ by 7.6 ps on that arc because the kit's pin
+  capacitances are ranges; the view lies 4 ps after the early analysis, and a further 3 ps
+  against flat timing were not traced. The top's flow derates the views' launch by 10% early
+  instead of 5% for its hold repair only; the top's sign-off keeps 5%, so its hold on paths
+  launched in a partition reads up to about 7 ps optimistic, and flat timing is the figure that
+  holds (+5.3 ps at FF, the least of any mode).
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off run
   does; counted from all registers of the flat netlist (the SDC's mean there) they would move
   73 ps earlier at SS and 43.5 ps at FF (runs: Flat timing on the top with the clock trunk).
