@@ -80,8 +80,7 @@ if {!$swaps_only && [eco_step ECO_CLOCK_CELLS_TO_STRAPS]} {
 # -37.7 ps at FF on 295 port endpoints. A resized cell also loses the parasitics of its nets,
 # and the ECO then read its scan enable nets as met (40 SE pins at 432 ps in sign-off). The
 # extracted wires come back over an estimate, which new nets and repairs keep.
-if {!$swaps_only} {
-  read_sdc $::env(ECO_SDC)
+proc read_parasitics {} {
   estimate_parasitics -placement
   # With ECO_SPEF_DIR, the sign-off run's own extraction of each corner. The slice's sign-off
   # read 350 ps of slew on a select net of 127 loads that the flow's extraction had as met.
@@ -92,6 +91,10 @@ if {!$swaps_only} {
     }
     read_spef -corner $corner $spef
   }
+}
+if {!$swaps_only} {
+  read_sdc $::env(ECO_SDC)
+  read_parasitics
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
@@ -282,7 +285,12 @@ foreach endpoint $endpoints {
 }
 utl::info FLW 303 "Hold swaps: $swaps"
 
-# Hold buffers and setup for what is left
+# Hold buffers and setup for what is left. The swaps left their nets' parasitics out of date, and
+# the repairs then stop on EST-0104 (inconsistent parasitics state; the hub's whole-block ECO of
+# 2026-12-24 after 27 swaps), so the parasitics are read again first: a swap keeps every wire.
+if {!$swaps_only && $swaps > 0} {
+  read_parasitics
+}
 if {!$swaps_only && [sta::worst_slack_cmd min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
