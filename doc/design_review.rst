@@ -139,13 +139,12 @@ covering run does not exist yet, so nothing about it has been shown.
        round the hub, every branch padded to one arrival at both corners,
        and port registers stay within 55 ps of the mean.
      - the clocks check at each level, the flat timing run
-     - the slice's clocks check passes (port registers 18 ps from the mean);
-       the top's clocks check passes on its builds with the trunk (runs:
-       Top clock trunk); the hub's fails on its routed rebuild (128.9 ps at
-       SS) and passed on its ECO database (53.6 ps, with the clock gates
-       sized), whose route failed LVS (runs: ECO on the rebuilt hub); flat
-       timing fails setup at SS by 30.7 ps on the cluster inputs (runs: Flat
-       timing on the top with the clock trunk)
+     - the clocks check passes at every level in the release build of
+       commit 7ca8956 (port skew: slice 21.7 ps, hub 51.7 ps, top 16.6 ps),
+       and flat timing passes in func, shift and mbist at SS and FF (runs:
+       Release 1.0); the earlier failures and their fixes are in the runs
+       Top clock trunk, ECO on the rebuilt hub and Flat timing on the top
+       with the clock trunk
    * - S1
      - A BIST run after ``rst_n`` and before traffic cleared the credit
        counters after the partners had received or handed out their credits,

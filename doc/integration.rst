@@ -186,28 +186,31 @@ Closure
      - Run record
    * - slice
      - setup +121.1 ps at SS, hold +6.1 ps at worst, port skew 21.7 ps
-     - *Slice slew and the top's long nets*
+     - *Release 1.0*
    * - hub (swap ECO)
      - setup +15.3 ps at SS, hold +1.1 ps at worst, port skew 51.7 ps
        against at most 55.6 ps
-     - *Rebuild from an empty build folder: the tree stage, the cluster input
-       budget and the ECO's rule check*
+     - *Release 1.0*
    * - top
      - setup +80.0 ps at SS, hold +12.5 ps at FF, port skew 16.6 ps, with the
        partitions as timing views
-     - *Slice slew and the top's long nets*
+     - *Release 1.0*
    * - flat
      - passes in func, shift and mbist: setup +49.9 ps at SS from
-       ``cluster2_req_valid`` into ``u_slice2``, hold +5.3 ps at FF from a
-       hub output into a station
-     - *Slice slew and the top's long nets*
+       ``cluster2_req_valid`` into ``u_slice2``, hold +5.3 ps at FF on a
+       scan link inside the hub
+     - *Release 1.0*
+
+Every figure is from the release runs of the sign-off command and
+``make flat-timing`` in the build of commit ``7ca8956``.
 
 The cluster inputs have the least room. The slice repairs them in its flow
 against 630 ps, where its budget is 530 ps, because flat timing derates the
 top's whole clock latency on them and read them at least 80 ps worse than the
 slice's own run (*Flat timing on the top with the clock trunk*). With that,
-flat timing keeps +49.9 ps at SS on them. The hub's outputs into the stations
-have the least hold room, +5.3 ps at FF in flat timing.
+flat timing keeps +49.9 ps at SS on them. The least hold room in flat timing,
++5.3 ps at FF, is on a scan link inside the hub (from a queue entry's ``QN`` to
+the next entry's ``SI``).
 
 The partitions' Liberty views hold one value for each arc, which at FF lies
 about 3% later than the partition's own early analysis and flat timing (7 ps
@@ -363,7 +366,9 @@ LEF             abstracts of ``qos_slice`` and ``qos_hub`` with pins, obstructio
 Liberty         timing views of ``qos_slice`` and ``qos_hub`` at the slow, typical and
                 fast corners
 netlist         the final gate-level Verilog of every level
-SPEF            the extracted parasitics of every level at each corner
+SPEF            the extracted parasitics of every level at each corner; the kit has one set
+                of extraction rules, so the three corner files of a level are the same
+                extraction under three names
 SDC             the constraints that sign-off timed, one file per level, mode and corner
 pin order       every port of every level with its edge, layer and position, from the
                 routed database (``scripts/write_pin_order.tcl``)

@@ -11,7 +11,8 @@ TOP_FINAL = $(BUILD)/flow_top/results/asap7/qos_top/base
 
 .PHONY: signoff signoff-levels signoff-slice signoff-hub signoff-top signoff-checks
 
-# SIGNOFF_FLAGS go to every level's sign-off run, for example "--release --record" for a release.
+# SIGNOFF_FLAGS go to every level's sign-off run, for example --release for a release. A release
+# run may not write the record (--record): that takes a run of its own.
 SIGNOFF_FLAGS ?=
 # The top's run starts once nothing else is running
 SIGNOFF_TOP_CORES ?= 8
