@@ -208,10 +208,11 @@ release 1.0 (commit ``7ca8956``) to the digit.
 
 Release 1.1 keeps these figures except at the slice, whose worst setup path is
 now the new STATUS clear from ``cfg_address[4]``, at +104.4 ps, and whose hold
-is +6.0 ps. Its runs are the sign-off runs of the release 1.1 configurations
-and ``make signoff-checks-1-1`` on the release 1.0.1 build with the ECO of
-commit ``a13d08c`` (*Release 1.1 as an ECO*). Flat timing gave the same
-figures as above. At the ports, release 1.1 adds paths from ``cfg_req``,
+is +6.0 ps. Its figures are from the release runs of the release 1.1
+configurations and ``make signoff-checks-1-1`` in the build of commit
+``2ccb558`` (release 1.1, one ``make signoff`` from an empty folder, which also
+rebuilt release 1.0.1 with the figures above; *Release 1.1 in one make*). Flat
+timing gave the same figures as above, with the same worst paths. At the ports, release 1.1 adds paths from ``cfg_req``,
 ``cfg_write``, ``cfg_address`` and ``cfg_wdata[2:0]`` to the STATUS flops of
 each partition, within the same budgets.
 

@@ -387,6 +387,33 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off)
      - 8,477.2
      - Release 1.1 as an ECO
+   * - slice, release 1.1 in the release build of 2ccb558 in one make (2026-12-25)
+     - final (GDS)
+     - +104.4 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, worst corner)
+     - 0
+     - 0 (sign-off)
+     - 4,805.6
+     - Release 1.1 in one make
+   * - hub, release 1.1 in the release build of 2ccb558 in one make (2026-12-25)
+     - final (GDS)
+     - +15.3 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, worst corner)
+     - 0
+     - 0 (sign-off)
+     - 8,477.2
+     - Release 1.1 in one make
+   * - top, release 1.1 in the release build of 2ccb558 in one make (2026-12-25)
+     - final (GDS)
+     - +80.0 (sign-off, SS)
+     - 0
+     - +12.5 (sign-off, FF); +5.3 flat
+     - 0
+     - 0 (sign-off)
+     - 1,349 (sign-off)
+     - Release 1.1 in one make
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
@@ -399,5 +426,6 @@ flattened netlist), *The hub's mutant draw and five new tests*, *Surviving mutan
 *ECO on the rebuilt hub*, *Flat timing on the top with the clock trunk*, *ECO stage: held
 wires with their patches, budgets read again, and the top's slew pin*, *Slice slew and the
 top's long nets*, *The partitions' fast views and hold at the top*, *Release 1.0*, *Release 1.0.1 in one
-make*, *ECO with a new cell on the routed hub*, *Route cost of an ECO* and *Release 1.1 as an
-ECO*.
+make*, *ECO with a new cell on the routed hub*, *Route cost of an ECO*, *Release 1.1 as an
+ECO* and *Release 1.1 in one make* (release 1.0.1 and 1.1 from an empty folder, with their
+sign-off, checks and hand-off).

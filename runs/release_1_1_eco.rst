@@ -2,7 +2,7 @@ Release 1.1 as an ECO
 =====================
 
 Release 1.1 makes the three STATUS flags of the slice and of the hub write-1-to-clear
-(*Fiddlehead-QoS interface*, STATUS). We made it as an ECO on the routed databases of release
+(*Fiddlehead-QoS interface*, STATUS). It is made as an ECO on the routed databases of release
 1.0.1 (the slice's ``base`` and the hub's ``swap``), with the RTL, testbench and model changes as
 patches in ``eco/release_1_1`` and the ECO as ``eco/release_1_1/status_clear.tcl``. The runs
 here used the release 1.0.1 databases of the release build of ``51f1d51``, linked into the build

@@ -16,22 +16,23 @@ The picture is the routed top that the sign-off configuration names (variant `ba
 red its clock buffers, and the trunk runs down the gap west of the hub and along the station
 strip.
 
-**Release 1.1** makes the three STATUS flags of each slice and of the hub write-1-to-clear,
-as an ECO on the routed partitions of release 1.0.1 (runs: Release 1.1 as an ECO). The RTL,
-testbench and model changes are patches in `eco/release_1_1`, which make applies to copies in
-the build folder, and the ECO is the script `eco/release_1_1/status_clear.tcl`, so `rtl/`,
-`tb/` and the flow still rebuild release 1.0.1 exactly. On the release 1.0.1 build of `51f1d51`
-the ECO scripts of commit `a13d08c` and the bench of `a517b70` give **SIGNOFF PASS** at
-`qos_slice_1_1` (29 checks), `qos_hub_1_1` (29) and `qos_top_1_1` (30, levels among them),
-each with its frozen check against the release 1.0.1 database. These were record runs
-(`--record`, which wrote each level's row in `runs/signoff.csv`), not release runs. The slice gained 12 cells and the hub 10, no cell moved, and 33 and 31 nets
-were routed again. Flat timing and the project's checks pass on them (`make
-signoff-checks-1-1`: RESET XCHECK, SCAN SHIFT and SCAN PORT PROOF PASS at every level, FLAT
-TIMING PASS with the figures of release 1.0.1, setup +49.9 ps at SS and hold +5.3 ps at FF at
-worst), and `make handoff` wrote the views of release 1.1 from them (61 files, 728 MB, PIN
-ORDER, BIST MAP and SCAN MAP PASS). These runs were made one level at a time on the kept release 1.0.1
-build. One `make signoff` from an empty build folder, which builds release 1.0.1, the ECO and
-the sign-off of both releases, has not yet been run, so release 1.1 has no release commit yet.
+**Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
+and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
+Release 1.1 as an ECO). The RTL, testbench and model changes are patches in `eco/release_1_1`,
+which make applies to copies in the build folder, and the ECO is the script
+`eco/release_1_1/status_clear.tcl`, so `rtl/`, `tb/` and the flow still rebuild release 1.0.1
+exactly. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `2ccb558` with an empty
+build folder (2026-12-25 10:58 to 14:49, 3 h 50 min on 15 cores) built release 1.0.1, the ECO
+and the sign-off of both releases (runs: Release 1.1 in one make). Its release runs of the
+sign-off command give **SIGNOFF PASS** at `qos_slice_1_1` (30 checks), `qos_hub_1_1` (30) and
+`qos_top_1_1` (31, levels among them), each with its frozen check against the release 1.0.1
+database passing, and at release 1.0.1's own `qos_slice`, `qos_hub` and `qos_top`. The slice
+gained 12 cells and the hub 10, no cell moved, and 33 and 31 nets were routed again; the ECO's
+DEF, netlists and timing views were byte for byte those of the earlier record runs of the ECO.
+Flat timing closes at SS and FF in every mode on the ECO'd netlists and their extraction (setup
++49.9 ps at SS and hold +5.3 ps at FF at worst, as in release 1.0.1), the project's checks pass
+on both releases, and `make handoff` on that build wrote the views of release 1.1 (61 files,
+728 MB, PIN ORDER, BIST MAP and SCAN MAP PASS).
 
 **Release 1.0.1** is commit `51f1d51`, the base of release 1.1. Its figures come from one `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone with an empty build folder (2026-12-24 21:07 to
@@ -43,6 +44,8 @@ first having stopped on `--record` given with `--release` (runs: Release 1.0). `
 wrote the hand-off views from the build of `51f1d51` (61 files, PIN ORDER, BIST MAP and SCAN MAP
 PASS). From `7ca8956` to `51f1d51` only documents, the ECO
 stage's whole-block mode (which `make signoff` does not use) and a makefile comment changed.
+The release build of `2ccb558` rebuilt release 1.0.1 from an empty folder with the same
+sign-off and flat timing figures (runs: Release 1.1 in one make).
 `signoff/pending` is empty; what is still open is listed under Known weaknesses.
 
 ## Status
@@ -57,13 +60,13 @@ routed at the top.
 | hub | GDS of its swap ECO (variant `swap`: three launching flops from LVT to RVT for one scan link's hold, no wire changed) on the base build, at four threads to placement and ten from the tree on, in the release build of `51f1d51` | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --release`, 29 checks): setup +15.3 ps, hold +1.1 ps, port skew 51.7 ps, clock slew 29.0 ps at TT, no pin over the slew limit (worst 317.2 ps), IR 0.53%, DRC, LVS, bench, coverage and mutants |
 | top | GDS, variant `base`, from synthesis at ten threads on the partitions' views, in the release build of `51f1d51`, with a slew margin of 40% and, in the flow only, an early derate of 0.90 on the partitions' views; no ECO | **SIGNOFF PASS** (`signoff run signoff/qos_top.toml --release`, 30 checks, levels among them): setup +80.0 ps, hold +12.5 ps, worst slew 299.4 ps, port skew 16.6 ps, clock slew 32.8 ps, IR 1.39% (1.26% on VSS), DRC (1,973 s), LVS, bench, coverage and mutants |
 
-Release 1.1 on the same build, with the ECO of commit `a13d08c` (runs: Release 1.1 as an ECO):
+Release 1.1, in the release build of `2ccb558` (runs: Release 1.1 in one make; the ECO's runs: Release 1.1 as an ECO):
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | ECO on the routed `base`: 7 gates and 5 hold buffers in place of 20 fillers, 33 nets routed again | **SIGNOFF PASS** (`signoff run signoff/qos_slice_1_1.toml --record`, 29 checks, frozen and goals among them): setup +104.4 ps (a new path from `cfg_address[4]`), hold +6.0 ps, worst slew 246.1 ps on the new write strobe, DRC, LVS, equivalence with the patched RTL, bench, coverage 100% of lines, mutants 30 of 30 and 20 of 20 |
-| hub | ECO on the routed `swap`: 8 cells (one an input buffer for `cfg_wdata[2]`) and 2 hold buffers in place of 16 fillers, 31 nets routed again | **SIGNOFF PASS** (`signoff run signoff/qos_hub_1_1.toml --record`, 29 checks): setup +15.3 ps, hold +1.1 ps, port skew 51.7 ps, DRC, LVS, equivalence, bench, mutants 28 of 30 and 19 of 20 |
-| top | the database of release 1.0.1 unchanged, the partitions' new GDS merged (`make release-1-1-top`) | **SIGNOFF PASS** (`signoff run signoff/qos_top_1_1.toml --record`, 30 checks, levels and frozen among them, nothing added, moved or rerouted): setup +80.0 ps, hold +12.5 ps, IR 1.39%, DRC (1,557 s), LVS, bench, mutants 28 of 30 and 19 of 20 |
+| slice | ECO on the routed `base`: 7 gates and 5 hold buffers in place of 20 fillers, 33 nets routed again | **SIGNOFF PASS** (`signoff run signoff/qos_slice_1_1.toml --release`, 30 checks, frozen, goals and record among them): setup +104.4 ps (a new path from `cfg_address[4]`), hold +6.0 ps, worst slew 246.1 ps on the new write strobe, DRC, LVS, equivalence with the patched RTL, bench, coverage 100% of lines, mutants 30 of 30 and 20 of 20 |
+| hub | ECO on the routed `swap`: 8 cells (one an input buffer for `cfg_wdata[2]`) and 2 hold buffers in place of 16 fillers, 31 nets routed again | **SIGNOFF PASS** (`signoff run signoff/qos_hub_1_1.toml --release`, 30 checks): setup +15.3 ps, hold +1.1 ps, port skew 51.7 ps, DRC, LVS, equivalence, bench, mutants 28 of 30 and 19 of 20 |
+| top | the database of release 1.0.1 unchanged, the partitions' new GDS merged (`make release-1-1-top`) | **SIGNOFF PASS** (`signoff run signoff/qos_top_1_1.toml --release`, 31 checks, levels and frozen among them, nothing added, moved or rerouted): setup +80.0 ps, hold +12.5 ps, IR 1.39%, DRC (1,569 s), LVS, bench, mutants 28 of 30 and 19 of 20 |
 
 The release runs gave the figures of `runs/signoff.csv` to the digits recorded (the record check
 of each level passed), so the file's rows, written by earlier `--record` runs on builds of the
@@ -71,11 +74,9 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- Release 1.1 has not been built by one `make signoff` from an empty build folder. Its ECOs,
-  sign-off runs and checks ran level by level on the kept release 1.0.1 build (runs: Release
-  1.1 as an ECO), so the run time of the whole make with release 1.1 is not measured. The
-  floorplan check was not run again on release 1.1, whose placement the frozen check shows
-  unchanged.
+- The floorplan check was not run on release 1.1, whose placement the frozen check shows
+  unchanged: `make signoff-checks-1-1` runs the reset, scan shift, scan port and flat timing
+  checks only.
 - Release 1.1 decodes the STATUS clear from the partitions' configuration pins, so the slice's
   worst setup path is now a port path (+104.4 ps against +121.1 ps in release 1.0.1), and the
   new paths met hold only with hold buffers, which the ECO sized on the flow's extraction and
@@ -153,17 +154,17 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | cluster snoops per kcycle | at least 3960 | 4000 | same |
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
-| setup at SS, slice | 0 ps | +121.1 ps routed, every mode; release 1.1 +104.4 ps (`signoff run signoff/qos_slice_1_1.toml --record`, runs: Release 1.1 as an ECO) | `signoff run signoff/qos_slice.toml --release` in the release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) |
-| setup at SS, hub | 0 ps | +15.3 ps routed (swap ECO), and the same in release 1.1 | `signoff run signoff/qos_hub.toml --release` in the release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) |
-| setup at SS, top | 0 ps | +80.0 ps routed, with the partitions as timing views (worst `cluster2_req_valid` into `u_slice2`) | `signoff run signoff/qos_top.toml --release` in the release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) |
-| hold at FF | 0 ps | slice +6.1 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +12.5 ps; release 1.1 slice +6.0 ps, hub and top the same | the three release runs in the release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) |
+| setup at SS, slice | 0 ps | +121.1 ps routed, every mode; release 1.1 +104.4 ps (`signoff run signoff/qos_slice_1_1.toml --release`) | `signoff run signoff/qos_slice.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
+| setup at SS, hub | 0 ps | +15.3 ps routed (swap ECO), and the same in release 1.1 | `signoff run signoff/qos_hub.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
+| setup at SS, top | 0 ps | +80.0 ps routed, with the partitions as timing views (worst `cluster2_req_valid` into `u_slice2`) | `signoff run signoff/qos_top.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
+| hold at FF | 0 ps | slice +6.1 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +12.5 ps; release 1.1 slice +6.0 ps, hub and top the same | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
 | utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
-| cells as placed | about 112,000 in all (slice about 20,000 each, hub about 22,000, top about 10,000) | slice 34,844 each, hub 42,802, top 9,901: 192,079 in all, of which 155,475 are logic cells (buffers, taps, fill and ties aside: slice 29,162, hub 33,869, top 4,958) | the three release runs in the release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) (placed_cells and logic_cells) |
+| cells as placed | about 112,000 in all (slice about 20,000 each, hub about 22,000, top about 10,000) | slice 34,844 each, hub 42,802, top 9,901: 192,079 in all, of which 155,475 are logic cells (buffers, taps, fill and ties aside: slice 29,162, hub 33,869, top 4,958); release 1.1 slice 34,856 each and hub 42,812 as placed, 192,137 in all | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) (placed_cells and logic_cells) |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53%, top 1.39% (VDD; 1.26% on VSS) | the three release runs in the release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) |
-| flat timing across levels | closes in every mode | passes in func, shift and mbist at SS and FF: setup +49.9 ps at SS (cluster inputs), hold +5.3 ps at FF (a scan link inside the hub) | `make flat-timing` within `make signoff` on the three release runs' netlists and extraction, release build of `51f1d51`, 2026-12-24 to 25 (runs: Release 1.0.1 in one make) |
+| static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53%, top 1.39% (VDD; 1.26% on VSS) | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
+| flat timing across levels | closes in every mode | passes in func, shift and mbist at SS and FF: setup +49.9 ps at SS (cluster inputs), hold +5.3 ps at FF (a scan link inside the hub) | `make flat-timing` within `make signoff` on the release runs' netlists and extraction of each release, release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
 | mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 30 of 30 and 20 of 20 with the charged-level tests of the buckets run (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants` on commit `544f483`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
@@ -181,8 +182,8 @@ models only, Debian's `rumur` package.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
-| `make signoff` | every level from RTL to GDS, the ECO of release 1.1 on the routed partitions, the sign-off command at each level of both releases, and the project's own checks on each: 3 h 56 min in one invocation from an empty folder on 15 cores for release 1.0.1 alone (4 h 22 min in two for release 1.0); not yet run whole with release 1.1; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs |
-| `make release-1-1-slice`, `-hub`, `-top` | the ECO of release 1.1 on a built release 1.0.1: synthesis of the patched RTL, the ECO, its GDS and views (16 to 20 min a partition at four threads), and the top's GDS merged again |
+| `make signoff` | every level from RTL to GDS, the ECO of release 1.1 on the routed partitions, the sign-off command at each level of both releases, and the project's own checks on each: 3 h 51 min in one invocation from an empty folder on 15 cores with release 1.1 (commit `2ccb558`, runs: Release 1.1 in one make), 3 h 56 min for release 1.0.1 alone (4 h 22 min in two for release 1.0); `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs |
+| `make release-1-1-slice`, `-hub`, `-top` | the ECO of release 1.1 on a built release 1.0.1: synthesis of the patched RTL, the ECO, its GDS and views (16 to 28 min a partition at four threads), and the top's GDS merged again |
 | `make sim-1-1` | the twelve testbench runs of release 1.1 on the patched copies |
 | `make mutant-proofs-1-1` | the six equivalence proofs of the surviving mutants on release 1.1's patched RTL |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level of release 1.1, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff` (61 files); `make handoff-1-0-1` hands off release 1.0.1 |
