@@ -145,7 +145,11 @@ The project's checks
 ``make signoff-checks`` and ``make signoff-checks-1-1`` side by side, 14:21 to 14:49: RESET XCHECK PASS
 four times, SCAN SHIFT PASS three times and SCAN PORT PROOF PASS three times (136, 20 and 48
 scan inputs) in each release, CHECK FLOORPLAN PASS three times (release 1.0.1), and FLAT TIMING
-PASS in each:
+PASS in each. The floorplan check is not part of ``make signoff-checks-1-1``: the partitions'
+placement databases that it reads are the same in both releases, and the top's final database
+of release 1.1 is a copy of release 1.0.1's (compared with ``cmp``). Run by hand on that copy
+after the make (``CHECK_LEVEL=top``, ``scripts/check_floorplan.tcl``), it gave CHECK FLOORPLAN
+PASS.
 
 The two releases gave the same flat figures as release 1.0.1 in its own make (runs: Release
 1.0.1 in one make):

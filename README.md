@@ -74,9 +74,11 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- The floorplan check was not run on release 1.1, whose placement the frozen check shows
-  unchanged: `make signoff-checks-1-1` runs the reset, scan shift, scan port and flat timing
-  checks only.
+- `make signoff-checks-1-1` runs the reset, scan shift, scan port and flat timing checks, not
+  the floorplan check. That check reads the partitions' placement databases, which the ECO
+  leaves as they are, and the top's final database, which in release 1.1 is byte for byte
+  release 1.0.1's; run by hand on that copy in the release build of `2ccb558` it gave CHECK
+  FLOORPLAN PASS (runs: Release 1.1 in one make).
 - Release 1.1 decodes the STATUS clear from the partitions' configuration pins, so the slice's
   worst setup path is now a port path (+104.4 ps against +121.1 ps in release 1.0.1), and the
   new paths met hold only with hold buffers, which the ECO sized on the flow's extraction and
