@@ -198,6 +198,7 @@ set cells 0
 set slvt 0
 set cell_area 0.0
 set macro_area 0.0
+set tap_area 0.0
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
@@ -205,7 +206,12 @@ foreach instance [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[is_filler $master]} continue
+  if {[is_filler $master]} {
+    if {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    }
+    continue
+  }
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_SL [$master getName]]} { incr slvt }
@@ -222,13 +228,14 @@ if {$cells == 0} {
 }
 
 # Utilization of the partitions
+# As the flow reports it: placed cells, taps and macros over the whole core, fillers left out
 if {$level ne "top"} {
   set core_area [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin]) / $dbu / $dbu}]
-  set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-  if {$utilization > 0.55} {
-    fail "utilization: [format %.3f $utilization] of the free core, above 0.55"
+  set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+  if {$utilization > 0.52} {
+    fail "utilization: [format %.4f $utilization] of the core, above 0.52"
   } else {
-    pass "utilization: [format %.3f $utilization] of the free core"
+    pass "utilization: [format %.4f $utilization] of the core"
   }
 }
 
