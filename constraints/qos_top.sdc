@@ -160,7 +160,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$hclk_reference -min 0 $ahb_outputs
 
   # Resets
-  # Both resets are released synchronously to their own clock, so they are timed as data.
+  # Each reset pin feeds one plain flop on its own clock, and hresetn also reaches the AHB-Lite
+  # outputs through gates. Both are released synchronously, so their release into that flop, and
+  # hresetn's path through the gates to the outputs, are timed as data.
   set_input_delay {*}$clk_reference -max 500 [get_ports rst_n]
   set_input_delay {*}$clk_reference -min 0 [get_ports rst_n]
   set_input_delay {*}$hclk_reference -max 1330 [get_ports hresetn]

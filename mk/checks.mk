@@ -1,4 +1,4 @@
-# Four-state reset check, scan shift simulation and the scan port proof
+# Four-state reset check, reset entry, scan shift simulation and the scan port proof
 
 CHECKS_BUILD ?= $(BUILD)/checks
 
@@ -23,6 +23,41 @@ reset-xcheck-case:
 	  if [ $$status -ne 0 ] && grep -q "^busy .* FAIL" $(CHECKS_BUILD)/reset_case.log; then \
 	    echo "reset-xcheck-case: rejected as expected"; \
 	  else echo "reset-xcheck-case: the missing reset was not found"; exit 1; fi
+
+# Reset entry: each reset pin of a level reaches exactly one flop, at its D through buffers or
+# inverters alone, and otherwise only output ports. The level's final netlist by default.
+RESET_ENTRY_DESIGN ?= qos_top
+RESET_ENTRY_VARIANT ?= base
+RESET_ENTRY_FLOW = $(if $(filter qos_top,$(RESET_ENTRY_DESIGN)),$(BUILD)/flow_top,$(BUILD)/flow/$(RESET_ENTRY_DESIGN))
+RESET_ENTRY_NETLIST ?= $(RESET_ENTRY_FLOW)/results/asap7/$(RESET_ENTRY_DESIGN)/$(RESET_ENTRY_VARIANT)/6_final.v
+RESET_ENTRY_MODELS ?= macros/*.v $(if $(filter qos_top,$(RESET_ENTRY_DESIGN)),rtl/qos_slice.v rtl/qos_hub.v)
+RESET_ENTRY_PORTS ?= rst_n=clk $(if $(filter qos_top,$(RESET_ENTRY_DESIGN)),hresetn=hclk)
+RESET_ENTRY_COMMAND = python3 scripts/reset_entry.py --models $(RESET_ENTRY_MODELS) --resets $(RESET_ENTRY_PORTS)
+
+.PHONY: reset-entry reset-entry-synth reset-entry-case
+
+reset-entry:
+	$(RESET_ENTRY_COMMAND) --top $(RESET_ENTRY_DESIGN) --netlist $(RESET_ENTRY_NETLIST) \
+	  --build $(CHECKS_BUILD)/reset_entry_$(RESET_ENTRY_DESIGN)
+
+# The top's own logic as CI synthesizes it, with the partitions as black boxes
+reset-entry-synth:
+	$(MAKE) --no-print-directory $(CI_TOP_NETLIST)
+	$(RESET_ENTRY_COMMAND) --top qos_top --netlist $(CI_TOP_NETLIST) --build $(CHECKS_BUILD)/reset_entry_synth
+
+# The check must pass the case and reject its twin, whose rst_n reaches a flop through an AND gate.
+RESET_ENTRY_CASE = $(CHECKS_BUILD)/reset_entry_case
+reset-entry-case:
+	@mkdir -p $(RESET_ENTRY_CASE); for top in reset_entry_case reset_entry_gated; do \
+	  python3 scripts/reset_entry.py --top $$top --netlist tests/cases/reset_entry_case.v --resets rst_n=clk \
+	    --build $(RESET_ENTRY_CASE)/$$top > $(RESET_ENTRY_CASE)/$$top.log 2>&1; \
+	  status=$$?; echo "== $$top"; cat $(RESET_ENTRY_CASE)/$$top.log; \
+	  if [ $$top = reset_entry_case ] && { [ $$status -ne 0 ] || ! grep -q "^RESET ENTRY PASS" $(RESET_ENTRY_CASE)/$$top.log; }; then \
+	    echo "reset-entry-case: the plain entry was rejected"; exit 1; fi; \
+	  if [ $$top = reset_entry_gated ] && { [ $$status -eq 0 ] || ! grep -q "^FAIL rst_n: data_q D: .*D through logic" $(RESET_ENTRY_CASE)/$$top.log \
+	    || ! grep -q "^RESET ENTRY FAIL" $(RESET_ENTRY_CASE)/$$top.log; }; then \
+	    echo "reset-entry-case: the AND gate before data_q was not found"; exit 1; fi; \
+	done; echo "reset-entry-case: plain entry passes, the gated reset rejected"
 
 # Scan shift of a stitched level: the final netlist by default, or a placed database
 SCAN_DESIGN ?= qos_slice

@@ -1,17 +1,16 @@
 # Continuous integration: each step is a target; ci runs them all and counts
 
-CI_STEPS = ci-function ci-function-1-1 ci-partitions-design ci-slice-place ci-early-slice ci-early-hub ci-early-top \
-	ci-floorplan-slice ci-floorplan-case ci-checks-cases
+CI_STEPS = ci-function ci-partitions-design ci-slice-place ci-early-slice ci-early-hub ci-early-top \
+	ci-reset-entry ci-reset-entry-slice ci-floorplan-slice ci-floorplan-case ci-checks-cases
 
 # The lanes run side by side, each its steps in order, and take at most 14 of the 15 cores:
 # function and release 4 each (the sign-off command's -j), slice 4 (FLOW_THREADS and the place
 # check's openroad) and checks 2. The slice's early run and floorplan check read the database
-# that ci-slice-place writes, so they follow it in its lane. ci-partitions-design and
-# ci-function-1-1 both make the release 1.1 sources in the build folder, so they share a lane.
+# that ci-slice-place writes, so they follow it in its lane.
 CI_LANES = function release slice checks
 CI_LANE_function = ci-function
-CI_LANE_release = ci-partitions-design ci-function-1-1 ci-early-hub ci-early-top ci-floorplan-case
-CI_LANE_slice = ci-slice-place ci-early-slice ci-floorplan-slice
+CI_LANE_release = ci-partitions-design ci-early-hub ci-early-top ci-reset-entry ci-floorplan-case
+CI_LANE_slice = ci-slice-place ci-early-slice ci-reset-entry-slice ci-floorplan-slice
 CI_LANE_checks = ci-checks-cases
 
 # Every step in exactly one lane
@@ -55,17 +54,9 @@ ci:
 ci-function:
 	signoff run signoff/qos_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_function
 
-# Release 1.1: the top's testbench on the patched copies of the sources
-ci-function-1-1:
-	$(MAKE) --no-print-directory release-1-1-sources
-	signoff run signoff/qos_top_1_1.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci_function_1_1
-
 ci-partitions-design:
-	$(MAKE) --no-print-directory release-1-1-sources
 	signoff run signoff/qos_slice.toml --only lock,design -j 1 --out $(BUILD)/signoff/ci_slice_design
 	signoff run signoff/qos_hub.toml --only lock,design -j 1 --out $(BUILD)/signoff/ci_hub_design
-	signoff run signoff/qos_slice_1_1.toml --only lock,design -j 1 --out $(BUILD)/signoff/ci_slice_1_1_design
-	signoff run signoff/qos_hub_1_1.toml --only lock,design -j 1 --out $(BUILD)/signoff/ci_hub_1_1_design
 
 # Early sign-off of each level: the slice on its placed database, the hub and the top on their synthesized netlists
 CI_SLICE_ODB = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/ci/3_3_place_gp.odb
@@ -100,6 +91,16 @@ $(CI_TOP_NETLIST): $(CI_TOP_RTL) $(patsubst %,$(BUILD)/ci/lib/%.lib,$(CI_COMB_LI
 ci-early-top: $(CI_TOP_NETLIST)
 	signoff run signoff/qos_top.toml --early $(CI_TOP_NETLIST) -j 4 --out $(BUILD)/signoff/ci_top_early
 
+# Reset entry on the netlists that the early runs read: the top's own logic and the hub's and
+# the slice's synthesis
+ci-reset-entry: $(CI_TOP_NETLIST)
+	$(MAKE) --no-print-directory reset-entry-synth
+	$(MAKE) --no-print-directory reset-entry RESET_ENTRY_DESIGN=qos_hub RESET_ENTRY_NETLIST=$(CI_HUB_NETLIST)
+
+ci-reset-entry-slice:
+	$(MAKE) --no-print-directory reset-entry RESET_ENTRY_DESIGN=qos_slice \
+	  RESET_ENTRY_NETLIST=$(BUILD)/flow/qos_slice/results/asap7/qos_slice/ci/1_2_yosys.v
+
 # Floorplan and scan targets on the placed slice, and the check's own bad input
 ci-floorplan-slice:
 	CHECK_LEVEL=slice CHECK_DATABASE=$(CI_SLICE_ODB) CHECK_SETTINGS=flow/qos_slice/config.mk \
@@ -109,7 +110,7 @@ ci-floorplan-case: check-floorplan-case
 
 # The project's own checks, each seen to fail on its bad input. They write to folders of their
 # own, so they run two at a time, the longest first, each target's output kept together.
-CI_CHECKS = mutant-proofs mutant-proofs-case reset-xcheck reset-xcheck-case scan-shift-case scan-port-proof-case \
-	handoff-cases eco-markers-case
+CI_CHECKS = mutant-proofs mutant-proofs-case reset-xcheck reset-xcheck-case reset-entry-case scan-shift-case \
+	scan-port-proof-case handoff-cases eco-markers-case
 ci-checks-cases:
 	$(MAKE) --no-print-directory -j 2 --keep-going --output-sync=target $(CI_CHECKS)

@@ -4,28 +4,22 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(CHECKS_BUILD)/handoff
 
-# Databases and sign-off runs to hand off: release 1.1 (mk/eco.mk). A run kept under another
-# name is given on the command line, for example HANDOFF_TOP_SIGNOFF=build/signoff/top_base, and
-# make handoff-1-0-1 hands off release 1.0.1.
-HANDOFF_SLICE_RESULTS ?= $(call release_1_1_results,qos_slice)
-HANDOFF_HUB_RESULTS ?= $(call release_1_1_results,qos_hub)
-HANDOFF_TOP_RESULTS ?= $(TOP_1_1_RESULTS)
-HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/qos_slice_1_1
-HANDOFF_HUB_SIGNOFF ?= $(BUILD)/signoff/qos_hub_1_1
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/qos_top_1_1
-HANDOFF_VIEWS ?= $(RELEASE_1_1_VIEWS)
-HANDOFF_RTL ?= $(RELEASE_1_1)/rtl/*.v
+# Databases and sign-off runs to hand off. A run kept under another name is given on the command
+# line, for example HANDOFF_TOP_SIGNOFF=build/signoff/top_base.
+HANDOFF_SLICE_RESULTS ?= $(SLICE_FINAL)
+HANDOFF_HUB_RESULTS ?= $(HUB_FINAL)
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
+HANDOFF_SLICE_SIGNOFF ?= $(BUILD)/signoff/qos_slice
+HANDOFF_HUB_SIGNOFF ?= $(BUILD)/signoff/qos_hub
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/qos_top
+HANDOFF_VIEWS ?= $(BUILD)/partitions
+HANDOFF_RTL ?= rtl/*.v
 HANDOFF_LEVELS = qos_top:$(HANDOFF_TOP_RESULTS):$(HANDOFF_TOP_SIGNOFF) \
 	qos_slice:$(HANDOFF_SLICE_RESULTS):$(HANDOFF_SLICE_SIGNOFF) \
 	qos_hub:$(HANDOFF_HUB_RESULTS):$(HANDOFF_HUB_SIGNOFF)
 HANDOFF_MODES = func shift mbist
 
-.PHONY: handoff handoff-1-0-1 handoff-cases
-handoff-1-0-1:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_1_0_1 HANDOFF_SLICE_RESULTS=$(SLICE_FINAL) \
-	  HANDOFF_HUB_RESULTS=$(HUB_FINAL) HANDOFF_TOP_RESULTS=$(TOP_FINAL) HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/qos_slice \
-	  HANDOFF_HUB_SIGNOFF=$(BUILD)/signoff/qos_hub HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/qos_top \
-	  HANDOFF_VIEWS=$(BUILD)/partitions HANDOFF_RTL="rtl/*.v"
+.PHONY: handoff handoff-cases
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/maps $(HANDOFF_WORK)

@@ -1,6 +1,5 @@
 # Whole sign-off from a clean checkout: both partitions to GDS and their views, the top to GDS,
-# the ECO of release 1.1 on them (mk/eco.mk), the sign-off command at every level of both
-# releases, then the project's own checks on each. Takes hours.
+# the sign-off command at every level, then the project's own checks. Takes hours.
 
 SIGNOFF_CORES ?= 4
 SLICE_FINAL = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/base
@@ -18,14 +17,13 @@ SIGNOFF_FLAGS ?=
 # The top's run starts once nothing else is running
 SIGNOFF_TOP_CORES ?= 8
 
-# The levels run side by side as far as their inputs allow: the slice's sign-off and ECO while
-# the hub is built, the hub's while the top is built on both partitions' views, and release 1.1
-# beside release 1.0.1. The checks come last.
+# The levels run side by side as far as their inputs allow: the slice's sign-off while the hub is
+# built, the hub's while the top is built on both partitions' views. The checks come last.
 signoff:
-	$(MAKE) --no-print-directory -j 6 signoff-levels
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-checks signoff-checks-1-1
+	$(MAKE) --no-print-directory -j 3 signoff-levels
+	$(MAKE) --no-print-directory signoff-checks
 
-signoff-levels: signoff-slice signoff-hub signoff-top signoff-1-1-slice signoff-1-1-hub signoff-1-1-top
+signoff-levels: signoff-slice signoff-hub signoff-top
 
 signoff-slice: signoff-slice-build
 	signoff run signoff/qos_slice.toml --out $(BUILD)/signoff/qos_slice -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -67,6 +65,9 @@ signoff-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=qos_top SCAN_DATABASE=$(TOP_FINAL)/6_final.odb
 	$(MAKE) --no-print-directory reset-xcheck RESET_DESIGN=qos_slice RESET_NETLIST=$(BUILD)/signoff/qos_slice/layout/final.v
 	$(MAKE) --no-print-directory reset-xcheck RESET_DESIGN=qos_hub RESET_NETLIST=$(BUILD)/signoff/qos_hub/layout/final.v
+	$(MAKE) --no-print-directory reset-entry RESET_ENTRY_DESIGN=qos_top
+	$(MAKE) --no-print-directory reset-entry RESET_ENTRY_DESIGN=qos_slice
+	$(MAKE) --no-print-directory reset-entry RESET_ENTRY_DESIGN=qos_hub RESET_ENTRY_VARIANT=swap
 	# Utilization is a placement target: the tree, hold repair and routing add to it later.
 	CHECK_LEVEL=slice CHECK_DATABASE=$(SLICE_FINAL)/3_place.odb CHECK_SETTINGS=flow/qos_slice/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl

@@ -60,10 +60,17 @@ package qos_ref_pkg;
       return (tokens < burst ? tokens : burst) * 256;
     endfunction
 
+    // count of this cycle after its refill, before any charge
+    function int updated();
+      return count + rate < burst * 256 ? count + rate : burst * 256;
+    endfunction
+
+    // A request is tested on the count updated in its own cycle, so a domain
+    // that always has a request waiting gets exactly its rate.
     function bit eligible(int tokens);
       if (!enable)
         return 1;
-      return count >= need(tokens);
+      return updated() >= need(tokens);
     endfunction
 
     // one cycle of the count, with the tokens charged in that cycle
@@ -72,10 +79,18 @@ package qos_ref_pkg;
         count = burst * 256;
         return;
       end
-      count = count + rate;
-      if (count > burst * 256)
+      count = updated() - charge * 256;
+    endfunction
+
+    // A settings write in this cycle. The count of the cycle is updated with
+    // the old settings, charge included, and the new ones apply from the
+    // next update. A bucket that was disabled loads the written burst.
+    function void write(logic [31:0] value, int charge);
+      bit was_enabled = enable;
+      step(charge);
+      configure(value);
+      if (!was_enabled)
         count = burst * 256;
-      count = count - charge * 256;
     endfunction
 
     function bit ready();
@@ -137,8 +152,8 @@ package qos_ref_pkg;
           fault = $sformatf("release in cycle %0d with nothing pending", cycle);
         end else if (tokens[0] != size) begin
           fault = $sformatf("release in cycle %0d of %0d tokens, head holds %0d", cycle, size, tokens[0]);
-        end else if (bucket.enable && bucket.count + slack * bucket.rate < bucket.need(size)) begin
-          fault = $sformatf("release in cycle %0d with count %0d below %0d", cycle, bucket.count, bucket.need(size));
+        end else if (bucket.enable && bucket.updated() + slack * bucket.rate < bucket.need(size)) begin
+          fault = $sformatf("release in cycle %0d with updated count %0d below %0d", cycle, bucket.updated(), bucket.need(size));
         end else if (cycle < select_cycle[0]) begin
           fault = $sformatf("release in cycle %0d before its select cycle %0d", cycle, select_cycle[0]);
         end
@@ -247,6 +262,13 @@ package qos_ref_pkg;
       if (arrive)
         cycles.push_back(t);
     end
+  endfunction
+
+  // STATUS flags after one clk edge. A written 1 clears its flag and bits
+  // 31:3 of the data are ignored. A drop recorded at the same edge sets its
+  // flag all the same, so no drop goes unrecorded.
+  function automatic logic [2:0] status_next(logic [2:0] flags, bit write, logic [31:0] data, logic [2:0] drops);
+    return (flags & ~(write ? data[2:0] : 3'b000)) | drops;
   endfunction
 
   // Register-file fault

@@ -4,6 +4,9 @@
 // crossing is idle. The slave inserts wait states until the synchronized ack of that
 // request. Pending and held registers ignore hresetn, so a queued access is still
 // performed exactly once, and only the clk_in_reset handshake clears them.
+// hresetn reaches the registers through one plain flop on hclk, so an assertion
+// at any time loads every register from settled logic; the AHB-Lite outputs show
+// their reset values whenever the pin is low.
 module qos_ahb_slave #(
   parameter DOMAINS = 8
 ) (
@@ -45,7 +48,14 @@ module qos_ahb_slave #(
   localparam [9:0] DOMAIN_LIMIT = DOMAINS;
   localparam [9:0] STATUS_WORD  = 10'h100;
 
-  wire reset = !hresetn && !test_mode;
+  // hresetn registered once before any logic; test mode holds the reset off
+  reg  hresetn_q;
+
+  always @(posedge hclk)
+    hresetn_q <= hresetn;
+
+  wire reset = !hresetn_q && !test_mode;
+  wire outputs_reset = !hresetn && !test_mode;
 
   // synchronizers from clk
   wire ack_sync;
@@ -96,70 +106,63 @@ module qos_ahb_slave #(
   wire queue = (state == DATA) && !pending_valid && !clk_in_reset_sync && !reset;
   wire answered = !pending_valid && req && ack_sync;
 
+  // In reset the slave acts as idle. The registered reset still holds at the
+  // first edge that samples hresetn high, so an address phase sampled there is
+  // taken as usual; masters drive IDLE while hresetn is low.
   always @(posedge hclk) begin
-    if (reset) begin
-      state <= IDLE;
-      hreadyout_q <= 1'b1;
-      hresp_q <= 1'b0;
-      hrdata_q <= 32'd0;
-      address_partition <= 3'd0;
-      address_offset <= 10'd0;
-      address_write <= 1'b0;
-    end else begin
-      hrdata_q <= 32'd0;
-      case (state)
-        DATA: begin
-          if (clk_in_reset_sync) begin
-            state <= ERROR1;
-            hresp_q <= 1'b1;
-          end else if (queue) begin
-            state <= WAIT;
-          end
+    hrdata_q <= 32'd0;
+    case (reset ? IDLE : state)
+      DATA: begin
+        if (clk_in_reset_sync) begin
+          state <= ERROR1;
+          hresp_q <= 1'b1;
+        end else if (queue) begin
+          state <= WAIT;
         end
+      end
 
-        WAIT: begin
-          if (clk_in_reset_sync) begin
-            state <= ERROR1;
-            hresp_q <= 1'b1;
-          end else if (answered) begin
-            state <= DONE;
-            hreadyout_q <= 1'b1;
-            if (!address_write)
-              hrdata_q <= ack_rdata;
-          end
-        end
-
-        ERROR1: begin
-          state <= ERROR2;
+      WAIT: begin
+        if (clk_in_reset_sync) begin
+          state <= ERROR1;
+          hresp_q <= 1'b1;
+        end else if (answered) begin
+          state <= DONE;
           hreadyout_q <= 1'b1;
+          if (!address_write)
+            hrdata_q <= ack_rdata;
         end
+      end
 
-        default: begin
-          if (transfer) begin
-            address_partition <= partition[2:0];
-            address_offset <= word;
-            address_write <= ahb_hwrite;
-            hreadyout_q <= 1'b0;
-            if (!legal || clk_in_reset_sync) begin
-              state <= ERROR1;
-              hresp_q <= 1'b1;
-            end else begin
-              state <= DATA;
-              hresp_q <= 1'b0;
-            end
+      ERROR1: begin
+        state <= ERROR2;
+        hreadyout_q <= 1'b1;
+      end
+
+      default: begin
+        if (transfer) begin
+          address_partition <= partition[2:0];
+          address_offset <= word;
+          address_write <= ahb_hwrite;
+          hreadyout_q <= 1'b0;
+          if (!legal || clk_in_reset_sync) begin
+            state <= ERROR1;
+            hresp_q <= 1'b1;
           end else begin
-            state <= IDLE;
-            hreadyout_q <= 1'b1;
+            state <= DATA;
             hresp_q <= 1'b0;
           end
+        end else begin
+          state <= IDLE;
+          hreadyout_q <= 1'b1;
+          hresp_q <= 1'b0;
         end
-      endcase
-    end
+      end
+    endcase
   end
 
-  assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp = hresp_q;
-  assign ahb_hrdata = hrdata_q;
+  assign ahb_hreadyout = hreadyout_q || outputs_reset;
+  assign ahb_hresp = hresp_q && !outputs_reset;
+  assign ahb_hrdata = hrdata_q & {32{!outputs_reset}};
 
   // pending access
   // hwdata is valid through the whole data phase, so it is taken at the end of the

@@ -3,7 +3,9 @@
 // the addressed partition's configuration bus or on its own control registers, and
 // answers with a level ack and read data that stay until req falls. After every
 // rst_n it keeps clk_in_reset high and accepts nothing until the hclk side has
-// answered with reset_seen.
+// answered with reset_seen. ack_rdata is written only with a rising ack and is
+// kept out of the rst_n reset, so read data that the hclk side may still be
+// capturing stays put under an rst_n assertion.
 module qos_cfg_agent #(
   parameter DOMAINS = 8
 ) (
@@ -122,7 +124,6 @@ module qos_cfg_agent #(
     if (!rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
-      ack_rdata <= 32'd0;
       partition <= 3'd0;
       cfg_req <= 5'd0;
       cfg_write <= 1'b0;

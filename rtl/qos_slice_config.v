@@ -23,7 +23,7 @@ module qos_slice_config #(
   input  wire [19*DOMAINS-1:0] request_counts,
   input  wire [19*DOMAINS-1:0] snoop_counts,
 
-  // sticky status events
+  // status events, cleared by writing 1
   input  wire [2:0]            status_events
 );
 
@@ -65,12 +65,17 @@ module qos_slice_config #(
 
   assign write_data = data_q;
 
-  // status
+  // status, write 1 to clear
+  // The clear is decoded from the bus inputs, so that it acts at the edge that takes the write
+  // into the bus register. An event in the same cycle sets its flag again.
+  wire       status_write = cfg_req && cfg_write && (cfg_address == STATUS_ADDRESS);
+  wire [2:0] status_clear = {3{status_write}} & cfg_wdata[2:0];
+
   always @(posedge clk) begin
     if (reset)
       status <= 3'd0;
     else
-      status <= status | status_events;
+      status <= (status & ~status_clear) | status_events;
   end
 
   // read mux

@@ -1,9 +1,11 @@
 // Token bucket with its settings register. The signed count, in 1/256 token,
 // rises by the rate every cycle up to the burst and drops by the charge of a
 // winner, in the same update. A disabled bucket charges nothing and is held
-// full, so enabling it starts with a whole burst. The token test for each size
-// is worked out from the next count and kept in flops, so the select cycle
-// reads it straight from a register.
+// full, so enabling it starts with a whole burst. A request of s tokens passes
+// in a cycle whose updated count, min(count + rate, burst*256), is at least
+// min(s, burst)*256. That test is worked out a cycle ahead, from the next count
+// and the next cycle's settings, and kept in flops, so the select cycle reads
+// it straight from a register.
 module qos_token_bucket (
   input  wire        clk,
   input  wire        reset,
@@ -20,8 +22,8 @@ module qos_token_bucket (
   input  wire [1:0]  charge_code,
   output wire [18:0] count,
 
-  // count >= min(size, burst) tokens or disabled, by size code, now and
-  // for the next count with and without a charge
+  // updated count >= min(size, burst) tokens or disabled, by size code, in
+  // this cycle and in the next with and without a charge
   output wire [3:0]  level,
   output wire [3:0]  next_level_charged,
   output wire [3:0]  next_level_idle
@@ -68,11 +70,11 @@ module qos_token_bucket (
   wire [19:0] cap = {2'b00, burst, 8'd0};
   wire [19:0] amount = {8'd0, 4'b0001 << charge_code, 8'd0};
   wire [19:0] refill = {8'd0, rate};
-  wire [19:0] sum = current + refill;
+  wire [18:0] sum = tokens + refill[18:0];
   wire [19:0] sum_charged = current + (refill - amount);
   wire [19:0] cap_charged = cap - amount;
   wire        over = $signed(current) > $signed(headroom);
-  wire [18:0] refilled = over ? cap[18:0] : sum[18:0];
+  wire [18:0] refilled = over ? cap[18:0] : sum;
   wire [19:0] charged = over ? cap_charged : sum_charged;
 
   // Snoops charge without a test, so a long debt is held at the most
@@ -106,31 +108,35 @@ module qos_token_bucket (
 
   assign count = tokens;
 
-  // token tests on the next count
-  // min(sum, cap) >= T tokens exactly when sum >= T and burst >= T, and a
-  // charge of A tokens moves both tests to T + A.
-  wire [9:0] burst_next = write ? write_data[25:16] : burst;
-  wire [4:0] charge_tokens = {1'b0, 4'b0001 << charge_code};
-  wire [9:0] burst_written = write_data[25:16];
-  wire       sum_whole_large = !sum[19] && (|sum[18:13]);
-  reg  [3:0] level_refilled;
-  reg  [3:0] level_charged;
-  reg  [4:0] threshold;
-  reg  [4:0] threshold_charged;
+  // token tests of the next cycle
+  // The next cycle's updated count is min(next count + next rate, next
+  // burst*256), and its threshold min(s, next burst) tokens is never above the
+  // cap, so the test is next count + next rate >= threshold. The next count is
+  // min(count + rate, burst*256) less a charge of A tokens, which moves the
+  // threshold to threshold + A. The next settings are the written ones when a
+  // write lands; this cycle's update still uses the old ones.
+  wire [11:0] rate_next = write ? write_data[11:0] : rate;
+  wire [9:0]  burst_next = write ? write_data[25:16] : burst;
+  wire [4:0]  charge_tokens = {1'b0, 4'b0001 << charge_code};
+  // the tests read whole tokens, so the fraction is left unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [20:0] ahead = {{2{refilled[18]}}, refilled} + {9'd0, rate_next};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        ahead_whole_large = !ahead[20] && (|ahead[19:13]);
+  reg  [3:0]  level_refilled;
+  reg  [3:0]  level_charged;
+  reg  [3:0]  level_cleared;
+  reg  [4:0]  threshold;
+  reg  [4:0]  threshold_charged;
   integer k;
 
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
-      // both candidates from flops, so the write strobe only picks one
-      if (write)
-        threshold = (burst_written >= (10'd1 << k)) ? (5'd1 << k) : burst_written[4:0];
-      else
-        threshold = (burst >= (10'd1 << k)) ? (5'd1 << k) : burst[4:0];
+      threshold = (burst_next >= (10'd1 << k)) ? (5'd1 << k) : burst_next[4:0];
       threshold_charged = threshold + charge_tokens;
-      level_refilled[k] = (sum_whole_large || (!sum[19] && (sum[12:8] >= threshold)))
-                       && (burst >= {5'd0, threshold});
-      level_charged[k] = (sum_whole_large || (!sum[19] && (sum[12:8] >= threshold_charged)))
-                      && (burst >= {5'd0, threshold_charged});
+      level_refilled[k] = ahead_whole_large || (!ahead[20] && (ahead[12:8] >= threshold));
+      level_charged[k] = ahead_whole_large || (!ahead[20] && (ahead[12:8] >= threshold_charged));
+      level_cleared[k] = {1'b0, rate_next[11:8]} >= threshold;
     end
   end
 
@@ -146,8 +152,8 @@ module qos_token_bucket (
       level_if_charged = 4'b1111;
       level_if_idle = 4'b1111;
     end else if (clear) begin
-      level_if_charged = {4{burst_next == 10'd0}};
-      level_if_idle = {4{burst_next == 10'd0}};
+      level_if_charged = level_cleared;
+      level_if_idle = level_cleared;
     end else if (!enable) begin
       level_if_charged = 4'b1111;
       level_if_idle = 4'b1111;

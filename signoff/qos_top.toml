@@ -103,7 +103,7 @@ reason = "held by the AHB-Lite slave while its request is high; the configuratio
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_agent.ack_rdata"]
-reason = "held by the configuration agent while its acknowledge is high; the slave captures it only after the synchronized acknowledge"
+reason = "written only with a rising acknowledge of the configuration agent and kept out of the rst_n reset, so it is stable from the edge that raises the acknowledge until the next access is answered; the slave captures it only after the synchronized acknowledge"
 
 # Scan inputs into the partitions, untimed in func and mbist by the SDC's false paths
 [[crossing]]

@@ -36,6 +36,16 @@ module qos_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
+  // clk period as simulated, for locking hclk to it
+  real clk_edge_time = -1.0;
+  real clk_simulated = 1.111;
+
+  always @(posedge clk) begin
+    if (clk_edge_time >= 0.0)
+      clk_simulated = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
   // design ports
   logic        rst_n = 1'b0;
   logic        hresetn = 1'b0;
@@ -191,6 +201,7 @@ module qos_tb;
   int  generate_channel [4];
   bit [31:0] generate_domains [4];
   int  generate_pointer [4];
+  int  generate_size [4];
   bit  answer_snoops = 0;
   int  snoop_budget [4];
   int  snoop_initial [4];
@@ -329,6 +340,7 @@ module qos_tb;
       generate_channel[i] = i;
       generate_domains[i] = '1;
       generate_pointer[i] = 0;
+      generate_size[i] = -1;
       snoop_budget[i] = 16;
       snoop_delay[i] = 2;
       snoop_withhold[i] = 0;
@@ -433,7 +445,7 @@ module qos_tb;
         for (int step = 0; step < domains && !send; step++) begin
           int domain = (generate_pointer[i] + step) % domains;
           if (generate_domains[i][domain] && request_held[i][domain] > 0) begin
-            item.data = make_request(i, domain, generate_channel[i], 0, $urandom_range(3));
+            item.data = make_request(i, domain, generate_channel[i], 0, generate_size[i] < 0 ? $urandom_range(3) : generate_size[i]);
             item.force_send = 0;
             item.expected = 1;
             send = 1;
@@ -1434,7 +1446,7 @@ module qos_tb;
     memory_withhold[2] = 0;
 
     // response, release and bypass in one select cycle, all on channel 3
-    // A (8 tokens) empties the bucket, B (1 token) parks and is eligible in
+    // A (8 tokens) empties the bucket, B (2 tokens) parks and is eligible in
     // A's select cycle plus 3, the response and the bypass candidate C meet
     // it there. Each then keeps the pipeline's cycle count to the link.
     start_bucket(1, 2, fast);
@@ -1445,7 +1457,7 @@ module qos_tb;
     start = memory_order.size();
     queue_request(1, 2, 3, 3);
     tick();
-    queue_request(1, 2, 3, 0);
+    queue_request(1, 2, 3, 1);
     tick();
     queue_request(1, 2, 3, 0, 0, 1, 1);
     tick();
@@ -2203,6 +2215,13 @@ module qos_tb;
     answer_snoops = 1;
     tick(300);
 
+    // flags set in mid-traffic, which the reset clears
+    status_drop(2, 0);
+    status_drop(-1, 0);
+    tick(20);
+    ahb_check(32'h2400, 32'h1);
+    ahb_check(32'h4400, 32'h1);
+
     junk_in_reset = 1;
     first_request_credit = -1;
     @(negedge clk);
@@ -2217,6 +2236,13 @@ module qos_tb;
     handout_watch = 1;
     handout_release = cycle + 1;
     release_cycle = cycle + 1;
+    fork
+      clear_after_reset(32'h2400);
+      begin
+        wait (!in_reset);
+        status_drop(2, 0);
+      end
+    join_none
     tick(1);
     junk_in_reset = 0;
     tick(40);
@@ -2231,6 +2257,23 @@ module qos_tb;
     read_retry(bucket_address(2, 3, 0), value);
     if (value != 0)
       fail($sformatf("write that ended in ERROR during rst_n was performed (%h)", value));
+    ahb_check(32'h4400, 32'h0);
+
+    // the hub's STATUS written from the first hclk cycle after a quiet rst_n
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    handout_watch = 1;
+    handout_release = cycle + 1;
+    fork
+      clear_after_reset(32'h4400);
+      begin
+        wait (!in_reset);
+        status_drop(-1, 0);
+      end
+    join
+    wait_handout();
     check_credits_home("reset_clk");
   endtask
 
@@ -2276,6 +2319,25 @@ module qos_tb;
     if (last_error || last_read != bucket_value(0, 44, 12'h044))
       fail($sformatf("read after hresetn during a read: %h error %0d", last_read, last_error));
     ahb_check(bucket_address(1, 3, 0), bucket_value(0, 33, 12'h033));
+
+    // STATUS written in the first hclk cycle after hresetn, which left the
+    // flags as they were
+    status_drop(3, 0);
+    status_drop(-1, 0);
+    tick(20);
+    for (int r = 0; r < 2; r++) begin
+      logic [31:0] address = r ? 32'h4400 : 32'h3400;
+      @(negedge hclk);
+      hresetn = 1'b0;
+      repeat (2) @(negedge hclk);
+      hresetn = 1'b1;
+      ahb_transfer(1, address, 32'h1, 3'b010, 2'b10, 1);
+      if (last_error)
+        fail($sformatf("STATUS write to %h in the first hclk cycle after hresetn got ERROR", address));
+      ahb_check(address, 32'h0);
+      if (r == 0)
+        ahb_check(32'h4400, 32'h1);
+    end
 
     tick(20);
     stop_traffic();
@@ -2392,12 +2454,16 @@ module qos_tb;
     check_bist_background("u_hub.u_staging.g_bank[0].u_stage.u_macro", 16);
 
     // start by register
+    status_drop(1, 0);
+    status_drop(-1, 0);
+    tick(20);
     ahb_write(32'h5000, 32'h1);
     ahb_check(32'h5000, 32'h1);
     ahb_check(32'h5004, 32'h4);
     hold_expected = 1;
     queue_request(0, 0, 0, 0, 1, 0);
     queue_snoop(0, 4'hF, 1, 0);
+    check_status_hold();
     wait_bist(12000, cycles);
     check_bist_results();
 
@@ -2502,6 +2568,219 @@ module qos_tb;
     check_credits_home("bist_traffic");
   endtask
 
+  // STATUS of release 1.1
+
+  // A drop that sets STATUS bit kind of a slice, or of the hub for slice -1.
+  // Kinds 1 and 2 need the full parking region, response queue and staging
+  // region that the malformed run sets up.
+  task automatic status_drop(int slice, int kind);
+    if (slice < 0) begin
+      case (kind)
+        0: queue_snoop(domains, 4'hF, 1, 0);
+        1: queue_snoop(5, 4'b1000, 1, 0);
+        default: queue_snoop(domains - 1, 4'b0000, 0, 0);
+      endcase
+    end else begin
+      case (kind)
+        0: queue_request(slice, domains, 0, 0, 1, 0);
+        1: queue_request(slice, 2, 0, 0, 1, 0);
+        default: queue_request(slice, 3, 1, 0, 1, 0, 1);
+      endcase
+    end
+  endtask
+
+  // Lock hclk to exactly three clk periods as simulated, with its rising
+  // edge a quarter clk period after clk's, so that every register access
+  // meets the same clk edges. One stretched half period moves the phase.
+  task automatic lock_hclk();
+    real shift;
+    hclk_period = 3.0 * clk_simulated;
+    @(posedge hclk);
+    shift = clk_simulated / 4.0 - ($realtime - clk_edge_time);
+    if (shift <= 0.0)
+      shift += clk_simulated;
+    #0.1;
+    hclk_period = 3.0 * clk_simulated + 2.0 * shift;
+    @(negedge hclk);
+    #0.1;
+    hclk_period = 3.0 * clk_simulated;
+    @(posedge hclk);
+  endtask
+
+  // One STATUS access with a drop of bit 0 presented offset cycles after
+  // the access starts
+  task automatic status_trial(bit write, logic [31:0] address, int slice, int offset);
+    @(negedge hclk);
+    fork
+      ahb_transfer(write, address, 32'h1, 3'b010, 2'b10, 1);
+      begin
+        repeat (offset) @(posedge clk);
+        #(clk_period / 4.0);
+        status_drop(slice, 0);
+      end
+    join
+    if (last_error)
+      fail($sformatf("STATUS access to %h got ERROR", address));
+    tick(10);
+  endtask
+
+  // Clear and drop at the same edge
+  // With hclk locked, a read and a write started at the same hclk edge are
+  // sampled at the same clk edge. The last drop offset that a read sees is
+  // recorded at that edge, so a clear must keep that drop and lose the one
+  // a cycle earlier.
+  task automatic check_status_edge(logic [31:0] address, int slice);
+    bit seen [24];
+    int last_seen = -1;
+    logic [31:0] value;
+    logic [2:0] flags;
+    lock_hclk();
+    for (int k = 0; k < 24; k++) begin
+      ahb_write(address, 32'h7);
+      status_trial(0, address, slice, k);
+      seen[k] = last_read[0];
+      if (seen[k])
+        last_seen = k;
+    end
+    $display("STATUS %h: reads see drops up to offset %0d", address, last_seen);
+    if (last_seen < 1 || last_seen > 22) begin
+      fail($sformatf("STATUS %h: last drop seen by a read at offset %0d of 0 to 23", address, last_seen));
+      last_seen = 1;
+    end
+    for (int k = 0; k < last_seen; k++)
+      if (!seen[k])
+        fail($sformatf("STATUS %h: a read missed the drop at offset %0d but saw the one at %0d", address, k, last_seen));
+
+    for (int k = last_seen - 1; k <= last_seen + 1; k++) begin
+      status_drop(slice, 0);
+      tick(10);
+      status_trial(1, address, slice, k);
+      ahb_read(address, value);
+      flags = 3'b001;
+      for (int e = last_seen - 1; e <= last_seen + 1; e++)
+        flags = status_next(flags, e == last_seen, 32'h1, {2'b00, e == k});
+      if (value[2:0] !== flags)
+        fail($sformatf("STATUS %h reads %h after a clear with the drop at offset %0d, the read's edge at %0d, expected %h",
+                       address, value, k, last_seen, flags));
+    end
+    hclk_period = 3.333;
+  endtask
+
+  // Each flag of slice 1 and of the hub cleared alone while the other two
+  // are set, with the upper data bits set. The regions and queues are still
+  // full, so a drop of each kind sets its flag again.
+  task automatic check_status_bits();
+    logic [31:0] address [2] = '{32'h1400, 32'h4400};
+    logic [2:0] flags;
+    status_drop(1, 0);
+    tick(20);
+    for (int r = 0; r < 2; r++) begin
+      ahb_check(address[r], 32'h7);
+      ahb_write(address[r], 32'h0);
+      ahb_check(address[r], 32'h7);
+      ahb_write(address[r], 32'hFFFF_FFF8);
+      ahb_check(address[r], 32'h7);
+      for (int b = 0; b < 3; b++) begin
+        flags = status_next(3'h7, 1, 32'hFFFF_FFF8 | (1 << b), 3'h0);
+        ahb_write(address[r], 32'hFFFF_FFF8 | (1 << b));
+        ahb_check(address[r], {29'd0, flags});
+        status_drop(r ? -1 : 1, b);
+        tick(20);
+        ahb_check(address[r], 32'h7);
+      end
+    end
+
+    // writes of ones to other registers of both partitions
+    set_bucket(1, 7, bucket_value(0, 7, 12'h007), 1);
+    ahb_write(32'h4000, 32'h0000_4007);
+    ahb_check(32'h1400, 32'h7);
+    ahb_check(32'h4400, 32'h7);
+    set_bucket(1, 7, 0, 1);
+    ahb_write(32'h4000, 32'h0000_4000);
+    ahb_check(32'h0400, 32'h1);
+    ahb_check(32'h2400, 32'h4);
+    ahb_check(32'h3400, 32'h0);
+  endtask
+
+  // Clears in mid-traffic while drops go on. Slice 0 drops a request of an
+  // unknown domain every sixth cycle and the last home domain sends only
+  // empty masks, so those flags are set again before the next read, while
+  // the hub's flag of an unknown domain, set once, stays cleared.
+  bit status_dropping = 0;
+
+  task automatic check_status_traffic();
+    for (int i = 0; i < 4; i++)
+      generate_requests[i] = 1;
+    generate_snoop_mask[domains - 1] = 4'b0000;
+    generate_snoops = 1;
+    status_drop(-1, 0);
+    status_dropping = 1;
+    fork
+      while (status_dropping) begin
+        status_drop(0, 0);
+        tick(6);
+      end
+    join_none
+    tick(100);
+    ahb_check(32'h0400, 32'h1);
+    ahb_check(32'h4400, 32'h5);
+    for (int n = 0; n < 3; n++) begin
+      ahb_write(32'h0400, 32'h1);
+      ahb_check(32'h0400, 32'h1);
+      ahb_write(32'h4400, 32'h7);
+      ahb_check(32'h4400, 32'h4);
+    end
+
+    // drops stop, traffic goes on
+    status_dropping = 0;
+    generate_snoop_mask[domains - 1] = 4'hF;
+    tick(40);
+    ahb_write(32'h0400, 32'h1);
+    ahb_write(32'h4400, 32'h4);
+    tick(40);
+    ahb_check(32'h0400, 32'h0);
+    ahb_check(32'h4400, 32'h0);
+    stop_traffic();
+    drain(600, "STATUS in traffic");
+  endtask
+
+  // STATUS keeps its flags through a BIST hold and a write clears them as
+  // usual. Link inputs are ignored in the hold, so a drop sent then sets
+  // nothing.
+  task automatic check_status_hold();
+    logic [31:0] address [2] = '{32'h1400, 32'h4400};
+    for (int r = 0; r < 2; r++) begin
+      ahb_check(address[r], 32'h1);
+      ahb_write(address[r], 32'h0);
+      ahb_check(address[r], 32'h1);
+      ahb_write(address[r], 32'h1);
+      ahb_check(address[r], 32'h0);
+    end
+    status_drop(1, 0);
+    status_drop(-1, 0);
+    tick(20);
+    ahb_check(32'h1400, 32'h0);
+    ahb_check(32'h4400, 32'h0);
+    if (mbist_done)
+      fail("BIST pass ended before the STATUS checks in its hold");
+  endtask
+
+  // A clearing write from the first hclk cycle after rst_n ends. It ends
+  // with ERROR until the crossing is ready and is then performed once,
+  // after the drop that the partner sent in its first active cycle.
+  task automatic clear_after_reset(logic [31:0] address);
+    int tries = 0;
+    do begin
+      ahb_transfer(1, address, 32'h1, 3'b010, 2'b10);
+      if (tries == 0 && !last_error)
+        fail($sformatf("STATUS write to %h in the first hclk cycle after rst_n ended OKAY", address));
+      tries++;
+    end while (last_error && tries < 60);
+    if (last_error)
+      fail($sformatf("STATUS write to %h still answers ERROR after rst_n", address));
+    ahb_check(address, 32'h0);
+  endtask
+
   // register map
   task automatic run_registers();
     logic [31:0] value;
@@ -2544,7 +2823,7 @@ module qos_tb;
       end
     end
 
-    // read-only registers ignore writes
+    // read-only registers ignore writes, and STATUS without flags stays 0
     ahb_write(bucket_address(0, 1, 8), 32'h1234_5678);
     ahb_write(32'h0400, 32'hFFFF_FFFF);
     ahb_write(32'h4400, 32'hFFFF_FFFF);
@@ -2595,6 +2874,9 @@ module qos_tb;
     ahb_transfer(0, 32'h500C, 0, 3'b010, 2'b10);
     if (last_waits == 0)
       fail("clk register read without wait states");
+
+    check_status_edge(32'h2400, 2);
+    check_status_edge(32'h4400, -1);
   endtask
 
   // malformed inputs
@@ -2634,18 +2916,20 @@ module qos_tb;
       fail($sformatf("stopped domain sent %0d, expected 1", memory_domain_count[1][2]));
     ahb_check(bucket_address(1, 2, 8), 32'hFFFFFF00);
     ahb_check(32'h1400, 32'h2);
-    set_bucket(1, 2, 0);
 
-    // full response queue
-    for (int n = 0; n < 16; n++)
+    // full response queues of slices 1 and 2
+    for (int n = 0; n < 16; n++) begin
+      queue_request(1, n % domains, 1, 0, 0, 1, 1);
       queue_request(2, n % domains, 1, 0, 0, 1, 1);
+    end
     wait_queues(200);
     tick(20);
+    queue_request(1, 3, 1, 0, 1, 0, 1);
     queue_request(2, 3, 1, 0, 1, 0, 1);
     queue_request(2, 4, 1, 0, 1, 0, 1);
     tick(20);
+    ahb_check(32'h1400, 32'h6);
     ahb_check(32'h2400, 32'h4);
-    memory_response_withhold[1] = 0;
 
     // full staging region
     // The snoop queue of slice 3 takes eight of these before the region fills.
@@ -2657,11 +2941,17 @@ module qos_tb;
     queue_snoop(5, 4'b1000, 1, 0);
     tick(10);
     ahb_check(32'h4400, 32'h3);
-    snoop_withhold[3] = 0;
 
     // empty target mask
     queue_snoop(7, 4'b0000, 0, 0);
     queue_snoop(domains - 1, 4'b0000, 0, 0);
+    wait_queues(100);
+    tick(20);
+
+    check_status_bits();
+    set_bucket(1, 2, 0);
+    memory_response_withhold[1] = 0;
+    snoop_withhold[3] = 0;
 
     // credit counters saturate at 63
     previous = cluster_snoops(0);
@@ -2680,7 +2970,7 @@ module qos_tb;
     drain(400, "malformed");
 
     ahb_check(32'h0400, 32'h1);
-    ahb_check(32'h1400, 32'h2);
+    ahb_check(32'h1400, 32'h7);
     ahb_check(32'h2400, 32'h4);
     ahb_check(32'h3400, 32'h0);
     ahb_check(32'h4400, 32'h7);
@@ -2693,6 +2983,7 @@ module qos_tb;
     if (value != 0)
       fail($sformatf("hub STATUS %h after rst_n", value));
     ahb_check(32'h0400, 32'h0);
+    check_status_traffic();
     check_memory_credit_counters();
     check_credits_home("malformed");
   endtask
@@ -2999,6 +3290,303 @@ module qos_tb;
     pulse_reset(6);
   endtask
 
+  // token test
+
+  // Period of one request domain whose head never leaves the bucket idle,
+  // as the model gives it
+  function automatic int model_period(logic [31:0] setting, int tokens);
+    qos_bucket bucket = new();
+    int last = -1;
+    int period = 0;
+    bucket.configure(setting);
+    bucket.count = bucket.burst * 256;
+    for (int t = 0; t < 2000; t++) begin
+      bit pass = bucket.eligible(tokens);
+      if (pass) begin
+        if (last >= 0)
+          period = t - last;
+        last = t;
+      end
+      bucket.step(pass ? tokens : 0);
+    end
+    return period;
+  endfunction
+
+  // Cluster 0 sends a request of domain 0 to channel 0 in every cycle in
+  // which it holds a credit, and the memory side returns a credit for every
+  // request, so the bucket alone sets the period in steady state.
+  task automatic check_period(logic [31:0] setting, int size_code, int expected);
+    string name = $sformatf("request_period_rate%03h_burst%0d_tokens%0d", setting[11:0], setting[25:16], 1 << size_code);
+    int start;
+    int cycles [$];
+    int shortest;
+    int longest;
+
+    if (model_period(setting, 1 << size_code) != expected)
+      fail($sformatf("%s: the model gives %0d cycles, expected %0d", name, model_period(setting, 1 << size_code), expected));
+
+    start_bucket(0, 0, setting);
+    tick(30);
+    generate_domains[0] = 32'h1;
+    generate_channel[0] = 0;
+    generate_size[0] = size_code;
+    generate_requests[0] = 1;
+    tick(300);
+    start = memory_order.size();
+    tick(10 * expected + 64);
+    for (int n = start; n < memory_order.size(); n++)
+      if (!memory_order[n][56] && link_slice(memory_order[n]) == 0 && desc_domain(memory_order[n]) == 0)
+        cycles.push_back(memory_order_cycle[n]);
+
+    stop_traffic();
+    generate_size[0] = -1;
+    set_bucket(0, 0, 0);
+    drain(600, name);
+
+    if (cycles.size() < 9) begin
+      fail($sformatf("%s: %0d requests on the link in %0d cycles", name, cycles.size(), 10 * expected + 64));
+      return;
+    end
+    shortest = cycles[1] - cycles[0];
+    longest = shortest;
+    for (int n = 2; n < cycles.size(); n++) begin
+      if (cycles[n] - cycles[n - 1] < shortest)
+        shortest = cycles[n] - cycles[n - 1];
+      if (cycles[n] - cycles[n - 1] > longest)
+        longest = cycles[n] - cycles[n - 1];
+    end
+    if (shortest == longest)
+      $display("FIGURE %s %0d", name, shortest);
+    else
+      $display("FIGURE %s %0.2f", name, real'(cycles[cycles.size() - 1] - cycles[0]) / real'(cycles.size() - 1));
+    if (shortest != expected || longest != expected)
+      fail($sformatf("%s: one request every %0d to %0d cycles in steady state, expected %0d", name, shortest, longest, expected));
+  endtask
+
+  // Model of one bucket write beside a request. The bucket holds count
+  // under old_setting, the write of new_setting lands in cycle written and
+  // the request of the given tokens is presented in cycle presented. Gives
+  // the request's link cycle and the count once both have settled.
+  function automatic void model_write(logic [31:0] old_setting, int count, logic [31:0] new_setting, int tokens,
+                                      int written, int presented, output int link, output int settled);
+    qos_bucket bucket = new();
+    int select = presented + 1;
+    int first = (written < select ? written : select) - 4;
+    bucket.configure(old_setting);
+    bucket.count = count;
+    link = -1;
+    for (int c = first; c < first + 100; c++) begin
+      int charge = 0;
+      if (link < 0 && (c == select || c >= select + 2) && bucket.eligible(tokens)) begin
+        link = c + 6;
+        charge = tokens;
+      end
+      if (c == written)
+        bucket.write(new_setting, charge);
+      else
+        bucket.step(charge);
+    end
+    settled = bucket.count;
+  endfunction
+
+  // One write of REQ_BUCKET of slice 0 domain 1 from old_setting to
+  // new_setting, with an 8-token request of that domain presented offset
+  // cycles after the write's address phase starts. With prime set, a first
+  // request of 8 tokens is charged before the write.
+  task automatic write_trial(logic [31:0] old_setting, bit prime, logic [31:0] new_setting, int offset,
+                             output int address_cycle, output int presented, output int link, output int settled);
+    int start;
+    logic [31:0] value;
+    set_bucket(0, 1, {1'b0, old_setting[30:0]});
+    set_bucket(0, 1, old_setting);
+    tick(20);
+    if (prime) begin
+      queue_request(0, 1, 1, 3);
+      tick(20);
+    end
+    start = memory_order.size();
+    @(negedge hclk);
+    address_cycle = cycle;
+    fork
+      begin
+        ahb_transfer(1, bucket_address(0, 1, 0), new_setting, 3'b010, 2'b10, 1);
+        if (last_error)
+          fail("bucket write in a write trial got ERROR");
+      end
+      begin
+        tick(offset);
+        queue_request(0, 1, 1, 3);
+      end
+    join
+    tick(30);
+    ahb_read(bucket_address(0, 1, 8), value);
+    settled = int'($signed(value));
+    link = -1;
+    presented = -1;
+    for (int n = start; n < memory_order.size(); n++)
+      if (!memory_order[n][56] && link_slice(memory_order[n]) == 0 && desc_domain(memory_order[n]) == 1) begin
+        link = memory_order_cycle[n];
+        presented = memory_order_sent[n];
+      end
+  endtask
+
+  function automatic int trial_fits(logic [31:0] old_setting, int count, logic [31:0] new_setting, int written,
+                                     int presented, int link, int settled);
+    int model_link;
+    int model_settled;
+    model_write(old_setting, count, new_setting, 8, written, presented, model_link, model_settled);
+    return model_link == link && model_settled == settled;
+  endfunction
+
+  // Bucket writes at every distance from a request. With hclk locked to
+  // three clk periods the write lands a fixed number of cycles after its
+  // address phase. The counts left by charges beside a write of rate 0 give
+  // that number, and with it every trial must follow the model: those
+  // charges, a held head released by a write of a high rate, and a disabled
+  // bucket enabled beside a request.
+  task automatic check_bucket_writes();
+    logic [31:0] old_settings [3];
+    logic [31:0] new_settings [3];
+    int counts [3] = '{2048, 0, 0};
+    string names [3] = '{"charge beside a write of rate 0", "held head beside a write of a high rate", "request beside an enabling write"};
+    int trial_case [$];
+    int trial_presented [$];
+    int trial_link [$];
+    int trial_count [$];
+    int best = -1;
+    int best_fits = -1;
+    int found [$];
+
+    // An initializer list of function calls fills only its first element in
+    // the simulator (version 5.046), so the settings are assigned here.
+    old_settings[0] = bucket_value(1, 8, 12'h100);
+    new_settings[0] = bucket_value(1, 8, 12'h000);
+    old_settings[1] = bucket_value(1, 8, 12'h000);
+    new_settings[1] = bucket_value(1, 8, 12'h800);
+    old_settings[2] = bucket_value(0, 0, 12'h000);
+    new_settings[2] = bucket_value(1, 8, 12'h000);
+
+    lock_hclk();
+    for (int k = 0; k < 3; k++)
+      for (int offset = 0; offset < 28; offset++) begin
+        int address_cycle;
+        int presented;
+        int link;
+        int settled;
+        write_trial(old_settings[k], k == 1, new_settings[k], offset, address_cycle, presented, link, settled);
+        if (link < 0) begin
+          fail($sformatf("%s, offset %0d: the request never reached the link", names[k], offset));
+          continue;
+        end
+        trial_case.push_back(k);
+        trial_presented.push_back(presented - address_cycle);
+        trial_link.push_back(link - address_cycle);
+        trial_count.push_back(settled);
+      end
+    set_bucket(0, 1, 0);
+    hclk_period = 3.333;
+
+    // write cycle
+    for (int edge_offset = 0; edge_offset < 40; edge_offset++) begin
+      int fits = 0;
+      int trials = 0;
+      foreach (trial_case[n])
+        if (trial_case[n] == 0) begin
+          trials++;
+          fits += trial_fits(old_settings[0], counts[0], new_settings[0], edge_offset,
+                             trial_presented[n], trial_link[n], trial_count[n]);
+        end
+      if (fits == trials)
+        found.push_back(edge_offset);
+      if (fits > best_fits) begin
+        best = edge_offset;
+        best_fits = fits;
+      end
+    end
+    if (found.size() > 1) begin
+      fail($sformatf("bucket writes: %0d write cycles fit the charges beside a write of rate 0, the sweep is too short", found.size()));
+      return;
+    end
+    if (found.size() == 0)
+      fail($sformatf("bucket writes: no write cycle fits every charge beside a write of rate 0, cycle %0d fits %0d", best, best_fits));
+    else
+      $display("bucket writes land %0d cycles after the address phase, %0d trials", found[0], trial_case.size());
+
+    // every trial against the model
+    foreach (trial_case[n]) begin
+      int k = trial_case[n];
+      int link;
+      int settled;
+      model_write(old_settings[k], counts[k], new_settings[k], 8, best, trial_presented[n], link, settled);
+      if (link != trial_link[n] || settled != trial_count[n])
+        fail($sformatf("%s, request presented %0d cycles after the address phase: link %0d count %0d, the model gives link %0d count %0d",
+                       names[k], trial_presented[n], trial_link[n], trial_count[n], link, settled));
+    end
+  endtask
+
+  task automatic run_rates();
+    check_period(bucket_value(1, 0, 12'h100), 0, 1);
+    check_period(bucket_value(1, 4, 12'h040), 3, 32);
+    check_period(bucket_value(1, 0, 12'h080), 1, 4);
+    check_period(bucket_value(1, 1, 12'h200), 2, 2);
+    check_period(bucket_value(1, 0, 12'h010), 0, 16);
+    check_period(bucket_value(1, 64, 12'h040), 3, 32);
+    check_bucket_writes();
+    check_credits_home("rates");
+  endtask
+
+  // A DOMAINS read that meets rst_n. With hclk locked to three clk periods,
+  // the clk edge at which rst_n is first sampled low is swept from 12 edges
+  // before the edge that takes the read's address phase to 36 after it, so
+  // the configuration agent's reset passes its acknowledge and the slave's
+  // capture of the data.
+  task automatic run_reset_read();
+    string outcomes = "";
+    int okay = 0;
+    int error = 0;
+    logic [31:0] value;
+    lock_hclk();
+    for (int offset = -12; offset <= 36; offset++) begin
+      @(negedge hclk);
+      fork
+        begin
+          repeat (4) @(negedge hclk);
+          ahb_transfer(0, 32'h500C, 0, 3'b010, 2'b10, 1);
+        end
+        begin
+          repeat (offset + 13) @(negedge clk);
+          rst_n = 1'b0;
+          repeat (6) @(negedge clk);
+          rst_n = 1'b1;
+          handout_watch = 1;
+          handout_release = cycle + 1;
+        end
+      join
+      if (last_error) begin
+        error++;
+        outcomes = {outcomes, "E"};
+      end else if (last_read === domains) begin
+        okay++;
+        outcomes = {outcomes, "O"};
+      end else begin
+        outcomes = {outcomes, "X"};
+        fail($sformatf("DOMAINS read with rst_n first sampled low %0d edges after its address phase ended OKAY with %h",
+                       offset, last_read));
+      end
+      tick(4);
+      read_retry(32'h500C, value);
+      if (value !== domains)
+        fail($sformatf("DOMAINS reads %h after the rst_n of offset %0d", value, offset));
+    end
+    $display("DOMAINS reads with rst_n at offsets -12 to 36 (E ERROR, O OKAY with %0d, X OKAY with another value): %s", domains, outcomes);
+    if (okay == 0 || error == 0)
+      fail("the rst_n sweep did not pass the read");
+    hclk_period = 3.333;
+    wait_handout();
+    check_credits_home("reset_read");
+    ahb_check(32'h500C, domains);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -3006,16 +3594,24 @@ module qos_tb;
     case (test_name)
       "workload":     run_workload();
       "buckets":      run_buckets();
-      "egress":       run_egress();
+      "egress": begin
+        run_egress();
+        run_rates();
+      end
       "fairness":     run_fairness();
       "arbiter":      run_arbiter();
       "snoops":       run_snoops();
-      "reset_clk":    run_reset_clk();
+      "reset_clk": begin
+        run_reset_clk();
+        run_reset_read();
+      end
       "reset_hclk":   run_reset_hclk();
       "bist":         run_bist();
       "bist_traffic": run_bist_traffic();
       "registers":    run_registers();
       "malformed":    run_malformed();
+      "rates":        run_rates();
+      "reset_read":   run_reset_read();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s ended in cycle %0d", test_name, cycle);

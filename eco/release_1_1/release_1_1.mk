@@ -1,3 +1,6 @@
+# Not part of the build. Release 1.1 was built by this file as mk/eco.mk at commit 2ccb558 (tag
+# v1.1), with the sign-off configurations beside it in signoff/; run it from a checkout of that
+# commit. Later RTL holds these changes itself.
 # Release 1.1: the STATUS flags cleared by writing 1, as an ECO on the routed partitions of
 # release 1.0.1. The patches in eco/release_1_1 apply to copies of the sources in the build folder.
 
