@@ -9,11 +9,14 @@ over. The behaviour at the ports is in the *Fiddlehead-QoS interface* and the
 design in the *Fiddlehead-QoS specification*.
 
 Every measured figure below names the run record in ``runs/`` that made it, by
-its title. The block is not signed off. The slice passes its sign-off (*Hub and
-top on the final views*), but the hub and the top do not yet, and flat timing
-across the levels still fails, so every figure of the hub, of the top or of the
-whole block may still move. Figures that include an SRAM rest on its
-typical-only timing view and are estimates.
+its title. Release 1.1 is signed off. One ``make signoff`` from an empty folder
+built it together with its base, release 1.0.1, gave SIGNOFF PASS at every
+level of both, and closed flat timing across the levels in every mode
+(*Release 1.1 in one make*). Its timing figures are under *Closure* and its
+power and IR figures under *Power*. What is not measured or not recorded is said
+where it applies: the clock arrivals by level under *Clocks*, the partitions'
+drops on VSS under *Power* and the scan capture cycles under *Scan*. Figures
+that include an SRAM rest on its typical-only timing view and are estimates.
 
 
 Clocks
@@ -73,11 +76,14 @@ Resets
 ======
 
 Both resets are active low, asserted asynchronously and released synchronously
-to their own clock. The first register of each is a plain flop, so the release
-must meet the budgets under *Port timing*. Inside they act only on clock edges,
-so each clock must run while its reset is low. ``test_mode`` holds both inactive. The cycle counts that
-follow from the reset tree are in the interface under *Resets* and *Hand-out
-after reset*.
+to their own clock. The first register of each is a plain flop on its own
+clock, ``u_reset_tree.stage1`` for ``rst_n`` and ``u_ahb_slave.hresetn_q`` for
+``hresetn``, so the release must meet the budgets under *Port timing*.
+``hresetn`` also reaches the AHB-Lite outputs through gates, which show their
+reset values as soon as the pin is low. Inside, the resets act only on clock
+edges, so each clock must run while its reset is low. ``test_mode`` holds both
+inactive. The cycle counts that follow from the reset tree are in the
+interface under *Resets* and *Hand-out after reset*.
 
 ``rst_n`` alone
    ``rst_n`` must also reset every link partner of the block: the four
@@ -258,30 +264,27 @@ the top and 1% for each partition.
      - Run record
    * - slice
      - 1%
-     - 0.77%
-     - *Routed slice and hub*
+     - 0.26% on VDD
+     - *Release 1.1 in one make*
    * - hub
      - 1%
-     - 1.16% on VSS, VDD passes
-     - *Hub rebuilt: staging SRAMs, clock leaves and routing layers*
-   * - hub, ECO
-     - 1%
-     - 0.45% on VDD, 0.43% on VSS, on a database that failed LVS
-     - *ECO on the rebuilt hub: clock gates, scan enable, port buffer, clock
-       cells and the route*
-   * - top, trunk3
+     - 0.53% on VDD
+     - *Release 1.1 in one make*
+   * - top
      - 2%
-     - 2.59% on VDD, 2.26% on VSS, before the last grid changes
-     - *Top clock trunk*
-   * - top, ECO of its base build
-     - 2%
-     - 1.39%
-     - *ECO stage: held wires with their patches, budgets read again, and the
-       top's slew pin*
+     - 1.39% on VDD, 1.26% on VSS
+     - *Release 1.1 in one make*
 
-The slice draws 30.0 mW at the activity of the testbench's workload run, as its
-sign-off run recorded it (*Hub and top on the final views*). The power of the
-hub and of the whole block is not yet measured.
+Every figure is from the release runs, which hold both supply nets of every
+level to its limit. The run record gives the partitions' drops on VDD only, so
+their figures on VSS are not stated here. Added, the drops stay within 3% from
+the top's pins to any cell.
+
+The release runs also measure the power, on the final netlists with their
+extracted parasitics at the typical corner, at the activity of the testbench's
+workload run and with 1.2 mW for every SRAM. Each slice draws 30.0 mW, the hub
+24.7 mW and the whole block 150.1 mW, in which each partition counts with its
+own run's power (*Release 1.1 in one make*).
 
 
 Keep-out

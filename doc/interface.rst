@@ -247,7 +247,8 @@ AHB-Lite and scan
      - out
      - 1
      - ``hclk``
-     - low in wait states and in the first ERROR cycle, 1 in reset
+     - low in wait states and in the first ERROR cycle, 1 while ``hresetn``
+       is low
    * - ``ahb_hrdata``
      - out
      - 32
@@ -257,7 +258,7 @@ AHB-Lite and scan
      - out
      - 1
      - ``hclk``
-     - 1 for ERROR, 0 in reset
+     - 1 for ERROR, 0 while ``hresetn`` is low
    * - ``scan_in``
      - in
      - 136
@@ -354,8 +355,11 @@ credit. Owed request and home credits go out by round-robin over the domains
 that are owed one, so consecutive pulses name domains 0, 1, 2 and so on while
 all are owed. The counters of ``mem<c>_credit``, ``mem<c>_rsp_credit`` and
 ``cluster<i>_snp_credit`` saturate at 63, and a pulse beyond that is lost. The
-owed home credits of a domain saturate at 31, which only a home agent that
-sends without credits can reach.
+owed request credits of a domain saturate at its region size (64), and the
+owed home credits of a domain at 31, which only a cluster or a home agent that
+sends without credits can reach. A response returns its credit in the cycle
+after it wins the slot, ahead of the hand-out, so response credits are never
+owed beyond the 8 of the hand-out and never lost.
 
 Timing at the ports
 -------------------
@@ -389,10 +393,14 @@ For a descriptor presented in cycle *t* and a link that is otherwise idle:
        cycle *x*
      - *x+2* on ``cluster<i>_snp_valid``
 
-The workload run measures the release latency as the cycle on ``mem<c>_valid``
-minus the cycle of presentation minus 1, the maximum over uncontended requests,
-parked ones included. An uncontended bypass reads 6 against the specification's
-limit of 10.
+The release latency, which the specification limits to 10 cycles, is counted
+from a request's select cycle. A parked request is on ``mem<c>_valid`` in
+*S+6*, where its select cycle *S* begins at the edge at which it became
+eligible and nothing else of its slice or channel competes, with a hub credit
+and a memory credit of its channel held. The select cycle of a bypass is the
+cycle after its presentation, so for a bypass the workload run counts the
+cycle on ``mem<c>_valid`` minus the cycle of presentation minus 1, which reads
+6 uncontended.
 
 Hand-out after reset
 --------------------
@@ -431,9 +439,11 @@ reset at edge *A+3*, and in mid-traffic it has these outcomes:
   link inputs are ignored, and everything queued or in flight is discarded.
 * All registers return to their reset values. Buckets are disabled, STATUS and
   the BIST results are cleared, and a BIST run or hold ends.
-* A register access that has not completed, one already waiting in the
-  crossing included, ends with ERROR, and anything it wrote is cleared by the
-  same reset.
+* An access whose acknowledge the configuration agent raised at edge *A+2* or
+  earlier may still end OKAY, a read then with the value read, or it may end
+  with ERROR, which is free. Every other access that has not completed, one
+  already waiting in the crossing included, ends with ERROR. Anything an access
+  wrote is cleared by the same reset.
 * The ``clk`` side holds its reset flag in the crossing for 15 cycles after
   the release and until the ``hclk`` side has answered, so the flag falls at
   edge *R+18* at the earliest. The slave takes an address phase without ERROR
@@ -444,15 +454,24 @@ reset at edge *A+3*, and in mid-traffic it has these outcomes:
 -----------------
 
 ``hresetn`` resets the AHB-Lite slave's ``hclk`` logic and nothing on ``clk``.
-It acts only on ``hclk`` edges. Traffic, register contents and a running BIST pass carry on unaffected.
+Apart from the output gates it acts only on ``hclk`` edges. Traffic, register
+contents and a running BIST pass carry on unaffected. Let *H* be the first
+``hclk`` edge that samples ``hresetn`` low.
 
-* While ``hresetn`` is sampled low the AHB-Lite outputs hold their reset values
-  (``ahb_hreadyout`` 1, ``ahb_hresp`` and ``ahb_hrdata`` 0).
+* Whenever the ``hresetn`` pin is low, the AHB-Lite outputs show their reset
+  values (``ahb_hreadyout`` 1, ``ahb_hresp`` and ``ahb_hrdata`` 0) through
+  gates, whatever the slave's state. In test mode they do not.
+* ``hresetn`` enters one plain flop on ``hclk`` before any logic, so the
+  slave acts as idle from edge *H+1* up to and including the first edge that
+  samples ``hresetn`` high. At those edges it abandons the access in progress
+  and takes a new address phase as an idle slave would, so a transfer in the
+  first cycle after the release is accepted.
 * A register access is handed to the crossing at the end of its first
   data-phase cycle, or later while an access from before an earlier
   ``hresetn`` still waits to be launched. It is dropped if ``hresetn`` is
-  sampled low at or before that edge. Otherwise it is performed exactly once
-  on the ``clk`` side, and the data of a read is discarded.
+  sampled low at or before the edge ahead of that hand-off edge. Otherwise it
+  is performed exactly once on the ``clk`` side, and the data of a read is
+  discarded.
 * After the release a new register access, one in the first ``hclk`` cycle
   included, waits until the old request has drained and then completes
   normally. With ``hclk`` at exactly three ``clk`` periods a slice or hub
@@ -506,10 +525,19 @@ low and ``ahb_hresp`` high, the second with both high. A decoding error starts
 it in the first data-phase cycle, without crossing into ``clk``. With ``hclk``
 at exactly three ``clk`` periods, a slice or hub register access takes 7 wait
 states and a control register (``0x5000`` to ``0x500C``) 6. The count moves by a
-cycle or so with another clock ratio or a drifting phase, so a master must
-accept any number. A write has
-taken effect in the ``clk`` domain before its OKAY, so a read that follows
-returns the new value.
+cycle or so with a drifting phase and changes with the clock ratio, so a master
+must accept any number. A write has taken effect in the ``clk`` domain before
+its OKAY, so a read that follows returns the new value.
+
+The slave and the crossing are timed and simulated only with ``hclk`` at
+300 MHz against ``clk`` at 900 MHz, and the wait states above and the reset
+handshake under *Resets* are given for that pair alone. ``hclk`` must not run
+faster than 300 MHz, the frequency its logic is timed for, so it is never
+faster than ``clk``. A slower ``hclk`` is not verified. The crossing's
+handshakes need no particular ratio, except that the 15-cycle hold of the
+``clk`` side's reset flag must outlast the ``hclk`` side's answer to an
+earlier release, which takes up to three ``hclk`` and two ``clk`` periods. So
+``hclk`` must not fall below a quarter of the ``clk`` frequency.
 
 
 Register map
@@ -656,21 +684,25 @@ Token buckets
 -------------
 
 The count is signed, 19 bits with 8 fractional bits. Every cycle an enabled
-bucket updates its count to ``min(count + rate, burst*256)``, so a count above
-a newly written smaller burst is cut to it in the next update. A request of *s*
-tokens is eligible once ``count >= min(s, burst)*256``, and in the cycle in
-which it wins the egress slot the request bucket takes ``s*256`` off the
-updated count. A snoop bucket takes 256 off in a cycle in which a snoop of the
-domain arrives at the slice, without any test, and stops at its most negative
-count (-1024 tokens) rather than wrapping. The snoop ready bit of a domain is 1
-while its snoop count is 0 or more or its bucket is disabled.
+bucket updates its count to ``min(count + rate, burst*256)``, less any charge,
+so a count above a newly written smaller burst is cut to it in the next update.
+A request of *s* tokens is eligible in a cycle in which the count updated in
+that cycle, ``min(count + rate, burst*256)``, is at least
+``min(s, burst)*256``, and when it wins the egress slot the bucket takes
+``s*256`` off that updated count. A snoop bucket takes 256 off its updated
+count in a cycle in which a snoop of the domain arrives at the slice, without
+any test, and stops at its most negative count (-1024 tokens) rather than
+wrapping. A snoop on the slice's ``hub_snp_valid`` in cycle *u* is charged at
+edge *u+2* (one that finds the slice's snoop queue full is dropped
+uncharged). The snoop ready bit of a domain is 1 while its snoop count is 0 or
+more or its bucket is disabled.
 
 A disabled bucket charges nothing, passes every request and holds its count at
 ``burst*256``, taking the burst written in the same cycle, so one write that
 sets both enable and burst starts with a full bucket. An enabled bucket with
-rate 0 stops its domain once the count is used up. With burst 0 an enabled
-bucket passes one request whenever the count is 0 or more, so it limits the
-rate with no burst.
+rate 0 stops its domain once the count is used up. With burst 0 the test is
+``count + rate >= 0``, so an enabled bucket limits the rate with no burst. With
+burst 0 and rate ``0x100`` it passes a 1-token request every cycle.
 
 ARB
 ---
@@ -694,7 +726,9 @@ the table, and returns no credit unless stated. A bit stays set until software
 writes 1 to it or ``rst_n`` is asserted. A write clears every bit whose written
 data bit is 1 and leaves the others, so a write of 0 changes nothing, and bits
 31:3 of the data are ignored. The write is answered OKAY, with the timing of any
-other register write.
+other register write. A descriptor presented at a cluster port in cycle *t*
+is dropped, and its bit set, at edge *t+2*, and a home snoop presented in cycle
+*t* at edge *t+3*.
 
 The clear acts at the ``clk`` edge at which the partition samples the write's
 ``cfg_req``, which is before the write's OKAY, so a read started after the OKAY
@@ -733,18 +767,20 @@ The run is a March C- pass over all 18 macros in parallel. If ``mbist_start``
 is driven high in cycle *t*, so that the edge at the end of cycle *t* first
 samples it, ``mbist_done`` is high from cycle *t* + 1,290 on, against the
 specification's 12,000. A register start raises ``mbist_done`` 1,289 cycles
-after the ``clk`` edge at which the crossing's acknowledge rises, which is
-about 1,280 cycles after the write's OKAY. ``mbist_fail`` is valid with
-``mbist_done``.
+after the ``clk`` edge at which the crossing's acknowledge rises. With ``hclk``
+at exactly three ``clk`` periods, whatever its phase, that is 1,277 to 1,278
+cycles after the ``hclk`` edge that ends the write's OKAY. ``mbist_fail`` is
+valid with ``mbist_done``.
 
 From the start until the next ``rst_n`` the block is held in its functional
 clear. With ``mbist_start`` high in cycle *t*, every link output is 0 from
 cycle *t+5* on and link inputs from then are ignored. A start in mid-traffic
 discards everything queued, parked and staged. A start held through ``rst_n``
 takes effect after the credit hand-out has begun, so each cluster has already
-taken four request and four response credits and the home agent two. The block
-and its link partners need ``rst_n`` after every run before traffic, and an
-``rst_n`` during a run aborts it and clears its results.
+taken four request and four response credits (cycles *R+3* to *R+6*) and the
+home agent two (*R+4* and *R+5*). The block and its link partners need
+``rst_n`` after every run before traffic, and an ``rst_n`` during a run aborts
+it and clears its results.
 
 
 Where requests meet
@@ -754,7 +790,9 @@ The block never merges descriptors. Requests of one domain leave their slice in
 arrival order and reach each channel in that order, the snoop responses of one
 slice keep their order, and so do the snoops of one domain. Any other order,
 between domains or between requests and responses, is free except where the
-tables below fix it.
+tables below fix it. After ``rst_n`` every round-robin search starts at index 0
+(the release selector's channel and domain pointers, the hub's request and
+response pointers, the snoop dispatcher and the reservation).
 
 Registers
 ---------
@@ -771,8 +809,8 @@ Registers
        charge is lost. A bucket that was disabled loads the burst being
        written instead.
    * - bucket write and the token test
-     - Eligibility from the next cycle uses the new enable and burst, applied
-       to the count updated with the old settings.
+     - Eligibility from the next cycle uses the new enable, rate and burst,
+       tested on the count updated with the new settings.
    * - write to a COUNT register
      - OKAY and ignored. Only the hardware changes it.
    * - STATUS write of 1 to a bit and a drop that sets the same bit, at the
@@ -905,7 +943,8 @@ Snoops
        target ready and holding a snoop-link credit. One waiting head at a
        time reserves the credits of its targets against overlapping domains,
        so a snoop with several targets is not starved. The reservation ends
-       on dispatch, or when a target's ready bit drops.
+       on dispatch, or when a target's ready bit drops. A dispatch won by the
+       reservation does not move the round-robin pointer.
    * - arrival into a full staging region in the cycle its head is dispatched
      - dropped, as under STATUS
    * - dispatch and an empty-mask drop of one domain in one cycle
@@ -945,11 +984,14 @@ Partition ports
 The partitions are what the top's abstracts describe, and each is verified
 alone against the same rules. Every port is on ``clk``. A partition registers
 its ``rst_n`` once, so a low ``rst_n`` sampled at its pin at edge *e* resets its
-flops at edge *e+1*. Its outputs are 0 in reset, and so are all but
+flops at edge *e+1*. With ``rst_n`` first sampled high at its pin at edge *R*,
+a partition captures its first input at edge *R+1* and starts its credit
+hand-outs in cycle *R+1*. Its outputs are 0 in reset, and so are all but
 ``cfg_ack``, ``cfg_rdata`` and ``bist_fail`` in its BIST hold. The
 configuration bus answers every ``cfg_req`` with ``cfg_ack`` exactly two cycles
-later, and a write takes effect at the edge at which ``cfg_ack`` rises. The BIST bus is registered once at the
-partition input before the collars.
+later, and a write takes effect at the edge at which ``cfg_ack`` rises.
+``cfg_req`` comes no earlier than the cycle after the previous ``cfg_ack``. The
+BIST bus is registered once at the partition input before the collars.
 
 ``qos_slice``
 -------------
@@ -1009,7 +1051,8 @@ partition input before the collars.
      - out
      - 8
      - bit *d* is 1 while the snoop bucket of domain *d* is disabled or not in
-       debt, 0 in reset and BIST hold
+       debt, 0 in reset and BIST hold. It is registered, so in cycle *k* it
+       shows the snoop count and enable of cycle *k-1*.
    * - ``cfg_req``
      - in
      - 1

@@ -117,15 +117,16 @@ Token buckets
 Each domain has a request bucket and a snoop bucket, whose fields and update
 are given with ``REQ_BUCKET`` in the interface. The count is signed so that a
 burst below the largest size cannot stall a domain: a head is eligible once the
-count reaches the smaller of its size and the burst, and the full size is
-charged. As an example, take rate ``0x040`` (a quarter token per cycle), burst
-4 and a request of 8 tokens. The head is eligible at a count of 1024, the
-charge takes the count to -1024, and the count needs 32 cycles to reach 1024
-again. That is 8 tokens every 32 cycles, the programmed rate.
+count, updated in its select cycle, reaches the smaller of its size and the
+burst, and the full size is charged. As an example, take rate ``0x040`` (a
+quarter token per cycle), burst 4 and a request of 8 tokens. The head is
+eligible at an updated count of 1024, the charge takes the count to -1024, and
+the updated count needs 32 cycles to reach 1024 again. That is 8 tokens every
+32 cycles, the programmed rate.
 
 To fit the select cycle into 1.111 ns, the token test of every head is
-computed a cycle ahead and registered, and a charge only chooses between two
-counts prepared in advance.
+computed a cycle ahead, from the next count and the next cycle's settings, and
+registered, and a charge only chooses between two counts prepared in advance.
 
 Snoop path and ready bits
 -------------------------
@@ -265,13 +266,19 @@ performed that the master did not issue:
   ``clk`` cycles after reset, so that a stale ``reset_seen`` left by a short
   earlier ``rst_n`` pulse cannot end the handshake early. The configuration
   agent takes no request while ``clk_in_reset`` is 1, and power-on goes the
-  same way.
+  same way. The agent's read data is written only with a rising ``ack`` and
+  is kept out of the ``rst_n`` reset, so a read that the ``hclk`` side sees
+  answered before it sees ``clk_in_reset`` ends OKAY with the value read.
 * ``hresetn`` resets the rest of the ``hclk`` logic, but the pending and held
   registers ignore it. An access that was queued is therefore performed exactly
   once, with its result discarded, and a new access waits until the crossing is
   idle. Clearing the request instead could let the ``clk`` side capture the
   held registers in the cycle that reset clears them, and perform a write that
-  nobody issued.
+  nobody issued. ``hresetn`` enters one plain flop on ``hclk``
+  (``hresetn_q``) before the access state machine, the queue and
+  ``reset_seen``, so an asynchronous assertion reaches them only at a clock
+  edge, and the pending registers take a whole access or none of it. Gates
+  show the reset values on the AHB-Lite outputs while the pin is low.
 
 The agent has no time-out, because the partitions always answer, in a BIST hold
 too.
@@ -298,22 +305,14 @@ configuration and BIST stations only on reset.
 STATUS clear
 ------------
 
-From release 1.1 each partition's STATUS flags are cleared by writing 1. The
+Each partition's STATUS flags are cleared by writing 1. The
 clear is decoded from the partition's configuration inputs (``cfg_req``,
 ``cfg_write``, ``cfg_address`` and ``cfg_wdata[2:0]``) rather than from its bus
 input register, so it acts at the edge that loads that register and needs no
 new flop. The hub's input register keeps only the written bits 1:0 and 15:8,
-and a registered clear would have needed one more flop in the routed hub. Each
+and a registered clear would need one more flop there. Each
 flag's next state is ``(flag & ~clear) | event``, so a drop in the clear's cycle
 wins.
-
-The change was made as an ECO on the routed partitions of release 1.0.1. In the
-routed logic the next-state cone reads the flag through the flop's own ``QN``,
-so the ECO puts ``QN | clear`` (one AO21 per flag) in front of exactly that load,
-and the read path and the scan chain keep reading ``QN``. Four gates decode the
-write near the configuration pins. The hub's ``cfg_wdata[2]`` reached nothing
-before and gets an input buffer of its own. The status flops are clocked later
-than the bus input registers, so the new paths need hold buffers on the new nets.
 
 Reset tree
 ----------
@@ -369,8 +368,9 @@ Cycle Step                                        Loaded at the end of the cycle
 ===== =========================================== ==============================
 
 The following figures are derived from the pipelines of the RTL. The workload
-run checks the release latency and the throughput against their limits, and
-there is no run record of them yet.
+run checks the release latency and the throughput against their limits in
+every sign-off run, and the release runs read 6 cycles and 4000 requests and
+4000 cluster snoops per kcycle (runs: *Release 1.1 in one make*).
 
 * Release latency is 6 cycles from the select cycle to the link, against the
   specification's limit of 10. The four spare cycles may be spent anywhere
@@ -709,9 +709,10 @@ and the ECO's rule check*). The top came down
 from 18.1% on VDD with the stock clock tree (runs: *Hub and top on the final
 views*) to 1.39% through the trunk, the denser straps and the 0.9 um halos
 (runs: *Top clock trunk*, and *ECO stage: held wires with their patches,
-budgets read again, and the top's slew pin*). Added, the worst drops give at most
-0.77 + 1.39 = 2.16% from the top's pins to a slice cell and 2.55% to a hub cell,
-both within 3%, although the hub misses its own share.
+budgets read again, and the top's slew pin*). In the release runs every level
+is within its share, so the drops add up to less than 3% from the top's pins
+to any cell. Their figures are given under *Power* in the *Fiddlehead-QoS
+integration notes*.
 
 Vt plan
 -------
@@ -1003,12 +1004,7 @@ pin to its input register, and a memory output leaves 1111 - 33 - 640 = 438 ps
 from the hub's channel output register to its pin. The derates on the clock
 latency come off both (*Latency and skew*).
 
-Flat timing does not close yet. It misses setup by 30.7 ps at SS in ``func``
-and ``mbist`` from ``cluster0_req_data[62]`` into slice 0, where the top's run
-through the slice's timing view reads +4.0 ps, so the view is optimistic on
-this path by at least 35 ps. Hold passes at FF by 0.6 ps. Moving the top's
-registers earlier gains setup on these ports and loses the same in hold, and
-the top's latency scales by about 0.6 from SS to FF, so the 31 ps needed at SS
-would cost some 19 ps at FF against 11.9 ps of hold there. No shift of the
-station taps alone closes both (runs: *Flat timing on the top with the clock
-trunk*).
+Flat timing across the levels closes in every mode at SS and FF on the
+release runs' netlists and extraction. Its worst setup is on the cluster
+inputs, where the slice's tighter repair budget above earns the room, and its
+figures are given under *Closure* in the *Fiddlehead-QoS integration notes*.
