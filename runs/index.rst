@@ -414,6 +414,24 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off)
      - 1,349 (sign-off)
      - Release 1.1 in one make
+   * - slice, release 1.2 from the RTL, three adders in the token test (2026-12-25)
+     - placement (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,588 placed with macros (52.8%)
+     - Release 1.2 from the RTL
+   * - slice, release 1.2 from the RTL (2026-12-25)
+     - final (GDS)
+     - +77.2 (sign-off, SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off, 36 of 117 windows)
+     - 4,784.8 (sign-off)
+     - Release 1.2 from the RTL
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
@@ -427,5 +445,6 @@ flattened netlist), *The hub's mutant draw and five new tests*, *Surviving mutan
 wires with their patches, budgets read again, and the top's slew pin*, *Slice slew and the
 top's long nets*, *The partitions' fast views and hold at the top*, *Release 1.0*, *Release 1.0.1 in one
 make*, *ECO with a new cell on the routed hub*, *Route cost of an ECO*, *Release 1.1 as an
-ECO* and *Release 1.1 in one make* (release 1.0.1 and 1.1 from an empty folder, with their
-sign-off, checks and hand-off).
+ECO*, *Release 1.1 in one make* (release 1.0.1 and 1.1 from an empty folder, with their
+sign-off, checks and hand-off) and *Release 1.2 from the RTL* (three RTL mends, their tests
+before and after, and the new layout).

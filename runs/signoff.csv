@@ -32,18 +32,24 @@ qos_hub_1_1,wire_length_um,395042
 qos_slice,bench_cluster_snoops_per_kcycle,4000
 qos_slice,bench_mem_requests_per_kcycle,4000
 qos_slice,bench_release_latency_cycles,6
-qos_slice,cell_area_um2,4804.53
+qos_slice,bench_request_period_rate010_burst0_tokens1,16
+qos_slice,bench_request_period_rate040_burst4_tokens8,32
+qos_slice,bench_request_period_rate040_burst64_tokens8,32
+qos_slice,bench_request_period_rate080_burst0_tokens2,4
+qos_slice,bench_request_period_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_rate200_burst1_tokens4,2
+qos_slice,cell_area_um2,4784.85
 qos_slice,core_area_um2,10580.9
 qos_slice,die_area_um2,11037.4
 qos_slice,excepted_endpoints,80
 qos_slice,exceptions,4
-qos_slice,hold_slack_ns,0.006072
+qos_slice,hold_slack_ns,0.007457
 qos_slice,period_ns,1.111
-qos_slice,power_mw,29.9858
-qos_slice,setup_slack_ns,0.121087
-qos_slice,synth_cells,31494
+qos_slice,power_mw,29.9772
+qos_slice,setup_slack_ns,0.077166
+qos_slice,synth_cells,31497
 qos_slice,timed_endpoints,32209
-qos_slice,wire_length_um,187155
+qos_slice,wire_length_um,182412
 qos_slice_1_1,bench_cluster_snoops_per_kcycle,4000
 qos_slice_1_1,bench_mem_requests_per_kcycle,4000
 qos_slice_1_1,bench_release_latency_cycles,6

@@ -16,12 +16,28 @@ The picture is the routed top that the sign-off configuration names (variant `ba
 red its clock buffers, and the trunk runs down the gap west of the hub and along the station
 strip.
 
+**Release 1.2** is the RTL on `main` and is not yet signed off. It holds release 1.1's STATUS
+clear in `rtl/` itself and mends three faults of release 1.1 (runs: Release 1.2 from the RTL):
+a request passes its token test on the count updated in its cycle, min(count + rate,
+burst*256), so a domain with a request always waiting gets exactly its programmed rate; the
+configuration agent's read data is kept through `rst_n`, so a read that meets an `rst_n`
+assertion ends with ERROR or OKAY with the register's value; and `hresetn` enters one plain flop
+before the AHB-Lite slave's logic, so an asynchronous assertion can no longer queue a partly
+loaded access. Each mend has a test that fails on release 1.1's RTL and passes now: the bench's
+rate periods and bucket writes (in the `egress` run), its `rst_n` sweep of a register read (in
+`reset_clk`), and the reset entry check on the top's netlist (`make reset-entry`). Release 1.2
+is laid out from the RTL by the flow, with no ECO, in one build folder from 2026-12-25 23:02:
+the slice reached GDS and **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28
+checks); the hub and the top are not yet through (see Status), so flat timing, the project's
+own checks on the final netlists and `make handoff` have not been run on release 1.2. Until
+they pass, release 1.1 is the signed-off release.
+
 **Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
 and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
-Release 1.1 as an ECO). The RTL, testbench and model changes are patches in `eco/release_1_1`,
-which make applies to copies in the build folder, and the ECO is the script
-`eco/release_1_1/status_clear.tcl`, so `rtl/`, `tb/` and the flow still rebuild release 1.0.1
-exactly. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `2ccb558` with an empty
+Release 1.1 as an ECO). Its RTL, testbench and model patches, the ECO script, its makefile and
+its sign-off configurations are kept in `eco/release_1_1`, outside the build and CI; they run
+at `2ccb558`, where `mk/eco.mk` applied the patches to copies and `rtl/` still held release
+1.0.1. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of `2ccb558` with an empty
 build folder (2026-12-25 10:58 to 14:49, 3 h 50 min on 15 cores) built release 1.0.1, the ECO
 and the sign-off of both releases (runs: Release 1.1 in one make). Its release runs of the
 sign-off command give **SIGNOFF PASS** at `qos_slice_1_1` (30 checks), `qos_hub_1_1` (30) and
@@ -50,9 +66,19 @@ sign-off and flat timing figures (runs: Release 1.1 in one make).
 
 ## Status
 
-The RTL is frozen at commit `60fb170`: every later change to a level's logic goes through an
-ECO on its routed database. The die is 370.224 x 198.18 um (73,371 um2), as placed and
-routed at the top.
+The die is 370.224 x 198.18 um (73,371 um2), as placed and routed at the top.
+
+Release 1.2, the RTL of commit `8b75307`, in the build of 2026-12-25 23:02 onward (runs:
+Release 1.2 from the RTL):
+
+| level | stage reached | sign-off |
+|---|---|---|
+| slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 29 of 30 and 20 of 20 |
+| hub | placed (51.90% utilization), tree and global route done; detailed route not finished in this build (21,703 markers after its first pass, 3,246 after the second, 2,539 after the third) | not run |
+| top | not started: its flow reads the hub's final views | not run |
+
+Releases 1.0.1 and 1.1 below were built from commit `2ccb558`, where `rtl/` held release
+1.0.1 and the ECO of release 1.1 ran on its routed partitions.
 
 | level | stage reached | sign-off |
 |---|---|---|
@@ -74,13 +100,30 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- `make signoff-checks-1-1` runs the reset, scan shift, scan port and flat timing checks, not
-  the floorplan check. That check reads the partitions' placement databases, which the ECO
-  leaves as they are, and the top's final database, which in release 1.1 is byte for byte
-  release 1.0.1's; run by hand on that copy in the release build of `2ccb558` it gave CHECK
-  FLOORPLAN PASS (runs: Release 1.1 in one make).
+- Release 1.2 is not signed off: the hub and the top have no sign-off run on it yet, and flat
+  timing, the scan shift, scan port, reset and floorplan checks of `make signoff-checks` have
+  not been run on its final netlists (see Status). The slice's bench was built at `-O0` for the
+  tests of the mends; the sign-off's own bench runs passed on the slice's run.
+- The slice's mutant draw on release 1.2 leaves one survivor, mutant 18: bit 9 of the next
+  burst stuck at 1 in the threshold of the token test for the cycle after a clear, in domain 6.
+  That level is read only by the bypass, whose request the same clear has emptied, and by the
+  park queue's eligibility, which the clear holds at 0, so no port shows the change. The twelve
+  runs pass on a copy with the mutant, and a scratch test that reaches the changed level (a
+  one-edge `rst_n`, then a BIST hold with the buckets enabled) also passes, with the level
+  differing only while no request is present (runs: Release 1.2 from the RTL). No equivalence
+  proof of it has been written yet; the draw passes (29 of 30 and 20 of 20).
+- `hresetn` enters one plain flop, as `rst_n` does, with no second stage; an assertion inside
+  that flop's setup window has one `hclk` period to resolve before the slave's logic reads it.
+  The pin also reaches the AHB-Lite outputs through gates, a path timed as data from the pin's
+  input budget to the outputs' budget. The reset entry check (`make reset-entry`) judges the
+  netlist's structure only, for the reset ports it is given, with the partitions as black boxes
+  at the top.
+- The duplicates tool finds, in release 1.2's changes, the two modules of
+  `tests/cases/reset_entry_case.v` (a case and its bad twin, alike on purpose), a netlist walk of
+  `scripts/reset_entry.py` shaped like one in `scripts/netlist_graph.py`, and repeated setup
+  lines in the bench's new STATUS and rate checks; none was refactored.
 - Release 1.1 decodes the STATUS clear from the partitions' configuration pins, so the slice's
-  worst setup path is now a port path (+104.4 ps against +121.1 ps in release 1.0.1), and the
+  worst setup path was a port path (+104.4 ps against +121.1 ps in release 1.0.1), and the
   new paths met hold only with hold buffers, which the ECO sized on the flow's extraction and
   estimates for the new nets.
 - The slice's chains are still stitched by location with a hold margin of 15 ps; the hub's were
@@ -137,8 +180,8 @@ same flow inputs at the same thread counts, stand for the release build.
   hub's mutant 3, an entry clocked on the falling edge, holds because every input of the hub's
   queues changes at the rising edge. The half-cycle path that this mutant adds was not timed
   (runs: Surviving mutants of the hub's and the top's draws). The draws of release 1.1 on the
-  patched RTL leave the same six, and `make mutant-proofs-1-1` proves all six on the patched
-  copies (run of 2026-12-25).
+  patched RTL left the same six, and `make mutant-proofs` proves all six on the RTL of release
+  1.2 (run of 2026-12-25, 6 passed).
 - Several modules give `DOMAINS` its default each. The partitions' `VERILOG_FILES` filters
   (`%/qos_hub%.v`, `%/qos_slice%.v`) carry a second `%`, which make reads as a literal, so each
   partition's synthesis also reads the other partition's files; synthesis keeps only the named
@@ -146,8 +189,10 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Targets and results
 
-Every figure names the run that made it. All of them come from the RTL as frozen at commit
-`60fb170`, and the testbench figures name the commit of the testbench. "Placed" figures use estimated parasitics and ideal clocks, and every figure that
+Every figure names the run that made it. Figures of releases 1.0.1 and 1.1 come from their RTL
+(frozen at commit `60fb170`, with release 1.1's patches), and those marked release 1.2 from the
+RTL of commit `8b75307` in the build of 2026-12-25 23:02 onward; the testbench figures name the
+commit of the testbench. "Placed" figures use estimated parasitics and ideal clocks, and every figure that
 includes an SRAM rests on its typical-only model and is an estimate.
 
 | target | specification | measured | run |
@@ -156,11 +201,11 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | cluster snoops per kcycle | at least 3960 | 4000 | same |
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
-| setup at SS, slice | 0 ps | +121.1 ps routed, every mode; release 1.1 +104.4 ps (`signoff run signoff/qos_slice_1_1.toml --release`) | `signoff run signoff/qos_slice.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
+| setup at SS, slice | 0 ps | release 1.2 +77.2 ps (`signoff run signoff/qos_slice.toml --record`); release 1.0.1 +121.1 ps routed, every mode; release 1.1 +104.4 ps (`signoff run signoff/qos_slice_1_1.toml --release`) | `signoff run signoff/qos_slice.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
 | setup at SS, hub | 0 ps | +15.3 ps routed (swap ECO), and the same in release 1.1 | `signoff run signoff/qos_hub.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
 | setup at SS, top | 0 ps | +80.0 ps routed, with the partitions as timing views (worst `cluster2_req_valid` into `u_slice2`) | `signoff run signoff/qos_top.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
 | hold at FF | 0 ps | slice +6.1 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +12.5 ps; release 1.1 slice +6.0 ps, hub and top the same | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
-| utilization, slice and hub | 52% | slice 51.8%, hub 51.9% placed; hub 59.4% routed, with its tree and hold buffers | runs: Routed slice and hub; hub whole sign-off run |
+| utilization, slice and hub | 52% | release 1.2 slice 51.61%, hub 51.90% placed (placed cells, taps and macros over the core, as the flow reports it) | floorplan check (`scripts/check_floorplan.tcl`) on the placed databases of the release 1.2 build; the slice's clock-tree database reads 56.12% and fails it |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
 | cells as placed | about 112,000 in all (slice about 20,000 each, hub about 22,000, top about 10,000) | slice 34,844 each, hub 42,802, top 9,901: 192,079 in all, of which 155,475 are logic cells (buffers, taps, fill and ties aside: slice 29,162, hub 33,869, top 4,958); release 1.1 slice 34,856 each and hub 42,812 as placed, 192,137 in all | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) (placed_cells and logic_cells) |
@@ -179,16 +224,14 @@ models only, Debian's `rumur` package.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: functional sign-off with mutants, the lock, design and bench checks of release 1.1, the slice through global placement, early sign-off of every level, the floorplan check and the project's own checks, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed"; 11 min 19 s on a clean clone of `3eaac9c` at a load average of about 26, against 27 min 13 s serially |
+| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed" |
 | `make sim` | the twelve testbench runs in Verilator |
+| `make reset-entry` | the reset entry check of a level's final netlist (`RESET_ENTRY_DESIGN`), with `-synth` on the top's synthesized netlist and `-case` on its bad input |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
-| `make signoff` | every level from RTL to GDS, the ECO of release 1.1 on the routed partitions, the sign-off command at each level of both releases, and the project's own checks on each: 3 h 51 min in one invocation from an empty folder on 15 cores with release 1.1 (commit `2ccb558`, runs: Release 1.1 in one make), 3 h 56 min for release 1.0.1 alone (4 h 22 min in two for release 1.0); `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs |
-| `make release-1-1-slice`, `-hub`, `-top` | the ECO of release 1.1 on a built release 1.0.1: synthesis of the patched RTL, the ECO, its GDS and views (16 to 28 min a partition at four threads), and the top's GDS merged again |
-| `make sim-1-1` | the twelve testbench runs of release 1.1 on the patched copies |
-| `make mutant-proofs-1-1` | the six equivalence proofs of the surviving mutants on release 1.1's patched RTL |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level of release 1.1, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff` (61 files); `make handoff-1-0-1` hands off release 1.0.1 |
+| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2 has not yet been built by one invocation |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; at `2ccb558` it handed off release 1.1 (61 files) |
 
 ## Layout of the repository
 
@@ -196,12 +239,12 @@ models only, Debian's `rumur` package.
 |---|---|
 | `rtl/`, `macros/` | the RTL, one module per file, and the models of the two register files |
 | `tb/`, `model/` | the top testbench and its reference model |
-| `eco/` | release 1.1: the patches of the RTL, testbench and model, and the ECO script |
+| `eco/` | release 1.1's patches, ECO script, makefile and sign-off configurations, outside the build; they run at `2ccb558` |
 | `formal/` | the Murphi message and cycle models |
 | `constraints/` | one SDC per level for the func, shift and mbist modes |
 | `flow/` | the implementation flow of each level on OpenROAD-flow-scripts |
-| `signoff/` | the sign-off configuration of each level of release 1.0.1 and of release 1.1 (`*_1_1.toml`), the locked limits and the open items |
-| `scripts/` | the project's own checks: floorplan and scan targets, reset X-check, scan shift, flat timing |
+| `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
+| `scripts/` | the project's own checks: floorplan and scan targets, reset X-check, reset entry, scan shift, flat timing |
 | `doc/` | specification, interface, integration notes, design review and protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | the inputs on which the project's own checks are seen to fail |
