@@ -200,11 +200,11 @@ covering run does not exist yet, so nothing about it has been shown.
      - The next state is ``(flag & ~clear) | event``, so the drop wins, and the
        clear is decoded from the partition's configuration inputs, at the edge
        that loads its bus input register.
-     - release 1.1 bench (``make sim-1-1``): ``test=registers`` sweeps a drop
+     - the bench (``make sim``): ``test=registers`` sweeps a drop
        across the clear's edge for slice 2 and the hub against the model, with
        ``hclk`` locked to three ``clk`` periods; ``test=malformed``,
        ``test=bist``, ``test=reset_clk`` and ``test=reset_hclk`` cover one flag
        at a time, writes of 0, clears in traffic, the BIST hold and the first
        write after each reset
-     - runs pass (make sim-1-1); ``test=registers`` fails on variants where the
+     - runs pass (``make sim``); ``test=registers`` fails on variants where the
        clear wins or acts one edge late

@@ -215,7 +215,7 @@ release 1.0 (commit ``7ca8956``) to the digit.
 Release 1.1 keeps these figures except at the slice, whose worst setup path is
 now the new STATUS clear from ``cfg_address[4]``, at +104.4 ps, and whose hold
 is +6.0 ps. Its figures are from the release runs of the release 1.1
-configurations and ``make signoff-checks-1-1`` in the build of commit
+configurations and the checks of release 1.1 in the build of commit
 ``2ccb558`` (release 1.1, one ``make signoff`` from an empty folder, which also
 rebuilt release 1.0.1 with the figures above; *Release 1.1 in one make*). Flat
 timing gave the same figures as above, with the same worst paths. At the ports, release 1.1 adds paths from ``cfg_req``,
@@ -369,9 +369,8 @@ Only shift is a timed mode. Capture cycles are neither timed nor simulated yet
 Hand-off views
 ==============
 
-``make handoff`` gathers the views of release 1.1 into ``build/handoff`` once
-``make signoff`` has built them, and ``make handoff-1-0-1`` those of release
-1.0.1:
+``make handoff`` gathers the views of every level into ``build/handoff`` once
+``make signoff`` has built them:
 
 =============== ==========================================================================
 View            Contents
