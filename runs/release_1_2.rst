@@ -206,11 +206,22 @@ reaches the differing level and still passes::
 So no test at the ports can catch it, and the scratch test was not kept. An equivalence proof
 like those of the other survivors has not been written.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``45c0ddf`` with an empty environment, beside the hub's route:
+``ci: 11 passed, 0 failed`` in 3,165 s. The checks lane took 3,165 s, nearly all of it the case
+of the ``top-29`` mutant proof, whose 16-step search from the all-zero start ran for about
+50 min before it found the counterexample. The same case on release 1.1's RTL (commit
+``192efbf``) found it in 107 s of solving. Run again with other depths, it finds no counterexample at 10 steps on
+either RTL (nor at 8 on release 1.2's) and finds one at 12 (652 s of solving on release 1.2's RTL, 720 s
+on release 1.1's), so the path is as long as before and the time is the SAT solver's.
+
 Not run
 -------
 
 The hub's detailed route had not finished when this build's runs ended (21,703 markers after
-its first pass, 3,246 after the second and 2,539 after the third, some two hours slower than in
+its first pass, 3,246 after the second, 2,539 after the third and 76 after the fourth, some two hours slower than in
 release 1.1's build with the same threads), so the hub's swap ECO and views, the top,
 their sign-off, flat timing, the project's checks on the final netlists and the hand-off were
 not run on release 1.2.

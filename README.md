@@ -74,7 +74,7 @@ Release 1.2 from the RTL):
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 29 of 30 and 20 of 20 |
-| hub | placed (51.90% utilization), tree and global route done; detailed route not finished in this build (21,703 markers after its first pass, 3,246 after the second, 2,539 after the third) | not run |
+| hub | placed (51.90% utilization), tree and global route done; detailed route not finished in this build (21,703 markers after its first pass, 3,246 after the second, 2,539 after the third, 76 after the fourth) | not run |
 | top | not started: its flow reads the hub's final views | not run |
 
 Releases 1.0.1 and 1.1 below were built from commit `2ccb558`, where `rtl/` held release
@@ -118,6 +118,11 @@ same flow inputs at the same thread counts, stand for the release build.
   input budget to the outputs' budget. The reset entry check (`make reset-entry`) judges the
   netlist's structure only, for the reset ports it is given, with the partitions as black boxes
   at the top.
+- CI now takes about 53 min, against 7 to 11 min before, because the case of the `top-29`
+  mutant proof (`make mutant-proofs-case`) searched 16 steps for about 50 min on release 1.2's
+  RTL, near its 3,000 s limit, where the same search took 107 s on release 1.1's RTL. Both RTLs
+  give the counterexample at 12 steps and none at 10, in 11 to 12 min each, so the time is the
+  solver's, not a longer path; the case's limit and depth were left as they are.
 - The duplicates tool finds, in release 1.2's changes, the two modules of
   `tests/cases/reset_entry_case.v` (a case and its bad twin, alike on purpose), a netlist walk of
   `scripts/reset_entry.py` shaped like one in `scripts/netlist_graph.py`, and repeated setup
@@ -224,7 +229,7 @@ models only, Debian's `rumur` package.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed" |
+| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed"; "ci: 11 passed, 0 failed" in 3,165 s on a clean clone of `45c0ddf` with the hub's detailed route beside it, most of it the case of the `top-29` proof (see Known weaknesses) |
 | `make sim` | the twelve testbench runs in Verilator |
 | `make reset-entry` | the reset entry check of a level's final netlist (`RESET_ENTRY_DESIGN`), with `-synth` on the top's synthesized netlist and `-case` on its bad input |
 | `make model` | the Murphi protocol models (outside CI) |
