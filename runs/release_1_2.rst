@@ -221,7 +221,7 @@ Not run
 -------
 
 The hub's detailed route had not finished when this build's runs ended (21,703 markers after
-its first pass, 3,246 after the second, 2,539 after the third and 76 after the fourth, some two hours slower than in
+its first pass, 3,246 after the second, 2,539 after the third, 76 after the fourth and 13 after the sixth and seventh, some two hours slower than in
 release 1.1's build with the same threads), so the hub's swap ECO and views, the top,
 their sign-off, flat timing, the project's checks on the final netlists and the hand-off were
 not run on release 1.2.

@@ -74,7 +74,7 @@ Release 1.2 from the RTL):
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 29 of 30 and 20 of 20 |
-| hub | placed (51.90% utilization), tree and global route done; detailed route not finished in this build (21,703 markers after its first pass, 3,246 after the second, 2,539 after the third, 76 after the fourth) | not run |
+| hub | placed (51.90% utilization), tree and global route done; detailed route not finished in this build (21,703 markers after its first pass, 3,246 after the second, 2,539 after the third, 76 after the fourth, 13 after the seventh when this build stopped) | not run |
 | top | not started: its flow reads the hub's final views | not run |
 
 Releases 1.0.1 and 1.1 below were built from commit `2ccb558`, where `rtl/` held release
