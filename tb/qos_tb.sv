@@ -3312,11 +3312,12 @@ module qos_tb;
     return period;
   endfunction
 
-  // Cluster 0 sends a request of domain 0 to channel 0 in every cycle in
-  // which it holds a credit, and the memory side returns a credit for every
-  // request, so the bucket alone sets the period in steady state.
-  task automatic check_period(logic [31:0] setting, int size_code, int expected);
-    string name = $sformatf("request_period_rate%03h_burst%0d_tokens%0d", setting[11:0], setting[25:16], 1 << size_code);
+  // The cluster sends a request of the one domain to channel 0 in every
+  // cycle in which it holds a credit, and the memory side returns a credit
+  // for every request, so the bucket alone sets the period in steady state.
+  task automatic check_period(int slice, int domain, logic [31:0] setting, int size_code, int expected);
+    string name = $sformatf("request_period_slice%0d_domain%0d_rate%03h_burst%0d_tokens%0d",
+                            slice, domain, setting[11:0], setting[25:16], 1 << size_code);
     int start;
     int cycles [$];
     int shortest;
@@ -3325,22 +3326,23 @@ module qos_tb;
     if (model_period(setting, 1 << size_code) != expected)
       fail($sformatf("%s: the model gives %0d cycles, expected %0d", name, model_period(setting, 1 << size_code), expected));
 
-    start_bucket(0, 0, setting);
+    start_bucket(slice, domain, setting);
     tick(30);
-    generate_domains[0] = 32'h1;
-    generate_channel[0] = 0;
-    generate_size[0] = size_code;
-    generate_requests[0] = 1;
+    generate_domains[slice] = 32'h1 << domain;
+    generate_channel[slice] = 0;
+    generate_size[slice] = size_code;
+    generate_requests[slice] = 1;
     tick(300);
     start = memory_order.size();
     tick(10 * expected + 64);
     for (int n = start; n < memory_order.size(); n++)
-      if (!memory_order[n][56] && link_slice(memory_order[n]) == 0 && desc_domain(memory_order[n]) == 0)
+      if (!memory_order[n][56] && link_slice(memory_order[n]) == slice && desc_domain(memory_order[n]) == domain)
         cycles.push_back(memory_order_cycle[n]);
 
     stop_traffic();
-    generate_size[0] = -1;
-    set_bucket(0, 0, 0);
+    generate_channel[slice] = slice;
+    generate_size[slice] = -1;
+    set_bucket(slice, domain, 0);
     drain(600, name);
 
     if (cycles.size() < 9) begin
@@ -3525,12 +3527,13 @@ module qos_tb;
   endtask
 
   task automatic run_rates();
-    check_period(bucket_value(1, 0, 12'h100), 0, 1);
-    check_period(bucket_value(1, 4, 12'h040), 3, 32);
-    check_period(bucket_value(1, 0, 12'h080), 1, 4);
-    check_period(bucket_value(1, 1, 12'h200), 2, 2);
-    check_period(bucket_value(1, 0, 12'h010), 0, 16);
-    check_period(bucket_value(1, 64, 12'h040), 3, 32);
+    for (int d = 0; d < domains; d++)
+      check_period(0, d, bucket_value(1, 0, 12'h100), 0, 1);
+    check_period(0, 1, bucket_value(1, 4, 12'h040), 3, 32);
+    check_period(0, 2, bucket_value(1, 0, 12'h080), 1, 4);
+    check_period(0, 3, bucket_value(1, 1, 12'h200), 2, 2);
+    check_period(0, 4, bucket_value(1, 0, 12'h010), 0, 16);
+    check_period(0, 5, bucket_value(1, 64, 12'h040), 3, 32);
     check_bucket_writes();
     check_credits_home("rates");
   endtask
