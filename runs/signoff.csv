@@ -32,12 +32,19 @@ qos_hub_1_1,wire_length_um,395042
 qos_slice,bench_cluster_snoops_per_kcycle,4000
 qos_slice,bench_mem_requests_per_kcycle,4000
 qos_slice,bench_release_latency_cycles,6
-qos_slice,bench_request_period_rate010_burst0_tokens1,16
-qos_slice,bench_request_period_rate040_burst4_tokens8,32
-qos_slice,bench_request_period_rate040_burst64_tokens8,32
-qos_slice,bench_request_period_rate080_burst0_tokens2,4
-qos_slice,bench_request_period_rate100_burst0_tokens1,1
-qos_slice,bench_request_period_rate200_burst1_tokens4,2
+qos_slice,bench_request_period_slice0_domain0_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain1_rate040_burst4_tokens8,32
+qos_slice,bench_request_period_slice0_domain1_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain2_rate080_burst0_tokens2,4
+qos_slice,bench_request_period_slice0_domain2_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain3_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain3_rate200_burst1_tokens4,2
+qos_slice,bench_request_period_slice0_domain4_rate010_burst0_tokens1,16
+qos_slice,bench_request_period_slice0_domain4_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain5_rate040_burst64_tokens8,32
+qos_slice,bench_request_period_slice0_domain5_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain6_rate100_burst0_tokens1,1
+qos_slice,bench_request_period_slice0_domain7_rate100_burst0_tokens1,1
 qos_slice,cell_area_um2,4784.85
 qos_slice,core_area_um2,10580.9
 qos_slice,die_area_um2,11037.4
