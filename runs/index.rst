@@ -432,6 +432,24 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 36 of 117 windows)
      - 4,784.8 (sign-off)
      - Release 1.2 from the RTL
+   * - hub, release 1.2 from the RTL, swap ECO (2026-12-26)
+     - final (GDS), SIGNOFF FAIL on port skew (62.3 ps against 55.55)
+     - +19.4 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, worst corner)
+     - 0
+     - 0 (sign-off, 36 of 174 windows)
+     - 8,476.7 (sign-off)
+     - Release 1.2 from the RTL
+   * - top, release 1.2 from the RTL (2026-12-26)
+     - final (GDS), no sign-off run
+     - +42.2 (flow)
+     - 0 (flow)
+     - -
+     - -
+     - 0 (router)
+     - -
+     - Release 1.2 from the RTL
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the

@@ -1,8 +1,9 @@
 Release 1.2 from the RTL
 ========================
 
-Release 1.2 mends three faults of release 1.1 and is laid out again from the RTL, with no ECO.
-Its RTL is release 1.1's (the STATUS clear of its patches now in ``rtl/``) with three changes:
+Release 1.2 mends three faults of release 1.1 and is laid out again from the RTL, with no ECO but
+the hub's threshold swaps for hold, as in earlier builds. Its RTL is release 1.1's (the STATUS clear
+of its patches now in ``rtl/``) with three changes:
 
 * The token test. The registered level of a bucket tested the count register of the select
   cycle, so when the threshold equalled the cap a head became eligible only once the register
@@ -145,6 +146,146 @@ than in release 1.1's build (load average about 15.5 on 15 cores).
 
 The slice's flow reported setup +25.6 ps on its own margins after the route (TNS 0).
 
+The hub's detailed route of that build had not finished when its session stopped (13 markers
+after its seventh pass). On 2026-12-26 it ran again from global route at ten threads (``make
+hub-rerun RERUN_FROM=grt FLOW_VARIANT=base FLOW_THREADS=10``, 05:31 on), alone on the machine but
+for the slice's second sign-off run and CI at the lowest priority. It went through the same
+marker counts as before and on to none:
+
+.. list-table:: Hub detailed route, markers after each pass (the flow's log)
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - markers
+     - 21,703
+     - 3,246
+     - 2,539
+     - 76
+     - 16
+     - 13
+     - 13
+     - 3
+     - 3
+     - 0
+   * - minutes
+     - 43
+     - 59
+     - 50
+     - 35
+     - 11
+     - 3
+     - 2
+     - 19
+     - 0
+     - 2
+
+Global route took 16 min and the detailed route 3 h 51 min 44 s (the step's wall time), against
+1 h 39 min in release 1.0.1's build with the same threads, where the first pass ended on 21,073
+markers. Fill, report and GDS followed by 09:40. The flow reported setup +21.9 ps on its own
+margins (TNS 0).
+
+The rest of ``make signoff-hub-build`` followed (09:40 on): the base's extraction by sign-off
+(``--only parasitics``, 520 s), then the swap ECO on it (``ECO_SWAPS_ONLY=1 ECO_HOLD_MARGIN=3``),
+which read setup +5.04 ps and hold +0.07 ps on that extraction and swapped two launching flops
+from LVT to RVT, no wire changed::
+
+   Hold swap bist_address_q[6]$_SDFF_PP0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, u_staging.g_bank[0].u_stage.u_macro/wen_in 0.07 to 3.11
+   Hold swap u_staging.g_domain[2].entry_mask[0][3]$_DFFE_PP_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, u_staging.g_domain[3].entry_mask[13][1]$_DFFE_PP_/SI 2.57 to 11.92
+
+Release 1.1's build swapped three flops for one scan link; the release 1.2 netlist is
+synthesized anew, so its flops and links differ.
+
+Views followed at 10:03 (``make hub-views FLOW_VARIANT=swap``, one session a corner). The
+pictures are the routed slice (variant ``base``) and hub (variant ``swap``), drawn from their
+GDS by ``make slice-picture`` and ``make hub-picture``.
+
+.. image:: release_1_2_slice.png
+
+.. image:: release_1_2_hub.png
+
+Sign-off of the hub
+-------------------
+
+The first ``signoff run signoff/qos_hub.toml --record`` (10:03) failed its structure check,
+since the hub now reads ``cfg_wdata[2]`` for the STATUS clear and the configuration still
+allowed it as an unread input::
+
+   FAIL  structure    6 of 7 items passed, 61 s
+           fail listed: 1 [[allow]] names that match no finding: unread_input cfg_wdata[2]
+
+It was stopped, the entry taken out with release 1.1's reason (commit ``3899882``), and the run
+started again at 10:10. It ended at 10:58 with one check failed::
+
+   FAIL  clocks       13 of 15 items passed, 2894 s
+           fail port_skew/func/SS/clk: 0.062325 ns (at most 0.05555), g_slice[2].g_channel[3].u_voq.u_queue.g_entry[7].data[52]$_DFF_P_/CLK at 0.4036, mean 0.3412; 67 of 11426 port registers over
+           fail port_skew/mbist/SS/clk: 0.062325 ns (at most 0.05555), ...
+   SIGNOFF FAIL qos_hub (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 67 registers over the limit sit behind the gated clocks of one VOQ queue,
+``g_slice[2].g_channel[3]``: 62 in entry 7 (arrivals 390.7 to 403.6 ps at SS) and 5 in entry 1,
+against a mean of 341.2 ps over the port registers and a limit of 55.55 ps from it. Release
+1.0.1's hub had 51.7 ps of port skew against the same limit. The swap ECO does not touch the
+clock tree, and the ECO stage's clock-gate sizing was not run on this build.
+
+.. list-table:: The hub's sign-off figures (run of 10:10, SIGNOFF FAIL)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (release build of ``2ccb558``)
+     - release 1.2
+   * - setup at SS
+     - +15.3 ps
+     - +19.4 ps
+   * - hold (worst corner)
+     - +1.1 ps
+     - +2.2 ps
+   * - port skew at SS
+     - 51.7 ps
+     - 62.3 ps, over the 55.55 ps limit
+   * - clock slew at TT
+     - 29.0 ps
+     - 31.1 ps
+   * - IR drop, VDD
+     - 0.53%
+     - 0.43%
+   * - cell area
+     - 8,477.2 um2
+     - 8,476.7 um2
+   * - placed cells
+     - 42,812
+     - 42,708
+   * - mutants
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (the same survivors 3, 5 and 92)
+   * - coverage
+     - not recorded here
+     - 100% of lines, 99.2% of branches
+
+The other 27 checks passed: DRC on 36 of 174 windows with no marker outside the 13 stock
+rules, LVS, routing, equivalence, crossings, bench and gate-level runs among them. The record
+run wrote the hub's rows to ``runs/signoff.csv``; since the run failed, those rows were not
+kept, and the file still holds release 1.0.1's hub rows.
+
+The top
+-------
+
+``make top-route TOP_VARIANT=base FLOW_THREADS=10`` started at 10:03 on both partitions' views
+(the hub's from its swap variant) and ran on to the final database and GDS by 11:04: detailed
+route 37 min (3,916 markers after the first pass, 338 after the second, 137 after the third, none after the fourth),
+and the flow reported setup +42.2 ps on its own margins (TNS 0). The top's sign-off, flat
+timing, ``make signoff-checks`` and ``make handoff`` were not started, since the top's levels
+check needs a passing hub run.
+
 Sign-off of the slice
 ---------------------
 
@@ -182,29 +323,46 @@ check failed on fourteen bench runs, see above) gave::
      - 34,875
    * - mutants
      - 30 of 30, 20 of 20
-     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20; 30 of 30 and 20 of 20 on the bench of ``af324eb``
    * - coverage
      - 100% of lines
      - 100% of lines, 99.3% of branches
 
 The record run wrote the slice's rows of ``runs/signoff.csv``, the six request periods among
-them. Its DRC ran 258 rules on 36 of the die's 117 windows and found no marker outside the
+them (written again by the second run below). Its DRC ran 258 rules on 36 of the die's 117 windows and found no marker outside the
 13 rules that stock blocks break too.
 
-The surviving mutant is bit 9 of the next burst stuck at 1 in the threshold of the token test
-for the cycle after a clear, in domain 6. That level reaches the slice only as the bypass's
-token test, ANDed with an input request that the same clear has emptied, and through the park
-queue's next eligibility, which the clear loads with 0. A copy of the RTL with the mutant in
-domain 6 alone, and a probe that prints whenever its level differs from an unmutated shadow,
-passed all twelve runs without the probe firing. A scratch test that enables every domain at
-burst 0 and rate 0x40 with requests queued, then gives a one-edge ``rst_n`` and a BIST hold,
-reaches the differing level and still passes::
+The first record run left mutant 18 alive: bit 9 of the next burst stuck at 1 in
+``burst_next >= (10'd1 << k)`` of domain 6's request bucket, which the draw names by the wire
+it reaches, ``level_cleared``. A probe of that level in the twelve runs, and a scratch test that
+reached a differing cleared level, showed nothing at the ports, and the first version of this
+record concluded that no test could catch it. That was wrong. Yosys builds the compare once a
+bucket for each size code, and the mutated one, size code 0, feeds the refilled and charged
+levels as well as the cleared one. The probe's difference in all four size codes does not match
+this mutant, which changes size code 0 only, so the probe did not model the mutant as drawn.
+With burst 0 the mutant's threshold for a 1-token request is one token instead of none, so such
+a domain gets half its rate at rate 0x100 and is parked for good at rate 0x080. A bounded search
+with ``scripts/mutant_proof.py`` and a scratch table (the slice with its macros cut, the
+mutation on the one compare cell, the slice's outputs compared) found ``hub_req_valid``
+differing at step 10 (15 min 43 s), and the sign-off's own mutated netlist with mutant 18 gave
+the same in Icarus.
 
-   PROBE qos_tb.dut.u_slice0.g_domain[6] t=1621000 level 0000 reference 1111 in_request 0 clear 0
-   PROBE qos_tb.dut.u_slice0.g_domain[6] t=2645000 level 0000 reference 1111 in_request 0 clear 1
+The bench's period checks ran in domain 0 only. ``egress`` now checks the burst-0, 1-token
+period at rate 0x100 in every request domain of slice 0 and runs the other five settings in
+domains 1 to 5 (commit ``af324eb``). On a copy of the RTL with the fault in domain 6 alone, the
+new bench fails::
 
-So no test at the ports can catch it, and the scratch test was not kept. An equivalence proof
-like those of the other survivors has not been written.
+   BENCH ERROR cycle 5431: request_period_slice0_domain6_rate100_burst0_tokens1: one request every 2 to 2 cycles in steady state, expected 1
+
+and the bench of ``8b75307`` passes all twelve runs on the same copy. The fault in each other
+domain in turn fails the same way. All twelve runs pass on the RTL (the fast ``-O0`` build), and
+``egress`` now ends in cycle 22,884 against 19,505.
+
+``signoff run signoff/qos_slice.toml --record`` again on that bench (06:15 to 06:49, beside the
+hub's route; the layout and its files unchanged) gave SIGNOFF PASS with 28 checks, the same
+layout figures as above, and mutants 30 of 30 and 20 of 20, mutant 18 caught by ``egress``. It
+wrote the slice's rows of ``runs/signoff.csv`` again, the thirteen request periods in place of
+the six.
 
 CI
 --
@@ -217,11 +375,16 @@ of the ``top-29`` mutant proof, whose 16-step search from the all-zero start ran
 either RTL (nor at 8 on release 1.2's) and finds one at 12 (652 s of solving on release 1.2's RTL, 720 s
 on release 1.1's), so the path is as long as before and the time is the SAT solver's.
 
+The case now searches 12 steps (commit ``c370b36``). Alone, ``scripts/mutant_proof.py --proof
+top-29 --case`` rejected it as required in 10 min 39 s. ``.ci/run`` on a clean clone of
+``c370b36`` at the lowest priority (``nice -n 19``), beside the hub's route and the slice's second
+sign-off run: ``ci: 11 passed, 0 failed`` in 2,254 s, the checks lane 2,099 s, the function lane
+2,020 s and the slice through global placement 2,120 s; ``mutant-proofs`` and ``mutant-proofs-case`` each 6 passed.
+
 Not run
 -------
 
-The hub's detailed route had not finished when this build's runs ended (21,703 markers after
-its first pass, 3,246 after the second, 2,539 after the third, 76 after the fourth and 13 after the sixth and seventh, some two hours slower than in
-release 1.1's build with the same threads), so the hub's swap ECO and views, the top,
-their sign-off, flat timing, the project's checks on the final netlists and the hand-off were
-not run on release 1.2.
+Release 1.2 is not signed off. The hub fails port skew (above), so the top's sign-off, flat
+timing, ``make signoff-checks`` on the final netlists and ``make handoff`` were not run on
+release 1.2. The hub's clock branch of ``g_slice[2].g_channel[3]`` entry 7 needs a clock ECO
+on the routed hub (or a rebuilt tree) and a new sign-off run before the top can follow.

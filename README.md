@@ -25,10 +25,14 @@ assertion ends with ERROR or OKAY with the register's value; and `hresetn` enter
 before the AHB-Lite slave's logic, so an asynchronous assertion can no longer queue a partly
 loaded access. Each mend has a test that fails on release 1.1's RTL and passes now: the bench's
 rate periods and bucket writes (in the `egress` run), its `rst_n` sweep of a register read (in
-`reset_clk`), and the reset entry check on the top's netlist (`make reset-entry`). Release 1.2
-is laid out from the RTL by the flow, with no ECO, in one build folder from 2026-12-25 23:02:
-the slice reached GDS and **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28
-checks); the hub and the top are not yet through (see Status), so flat timing, the project's
+`reset_clk`), and the reset entry check on the top's netlist (`make reset-entry`); the bench
+also checks the burst-0 request period in every request domain, which the slice's mutant draw
+showed was needed. Release 1.2 is laid out from the RTL by the flow, in one build folder from
+2026-12-25 23:02 (runs: Release 1.2 from the RTL): the slice reached GDS and **SIGNOFF PASS**
+(`signoff run signoff/qos_slice.toml --record`, 28 checks); the hub reached GDS and its swap ECO
+but its sign-off run fails one check, port skew at SS (62.3 ps against 55.55 ps, 67 registers
+behind the gated clocks of one VOQ queue); the top reached GDS on both partitions' views and
+has no sign-off run, since its levels check needs a passing hub run. Flat timing, the project's
 own checks on the final netlists and `make handoff` have not been run on release 1.2. Until
 they pass, release 1.1 is the signed-off release.
 
@@ -73,9 +77,9 @@ Release 1.2 from the RTL):
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 29 of 30 and 20 of 20 |
-| hub | placed (51.90% utilization), tree and global route done; detailed route not finished in this build (21,703 markers after its first pass, 3,246 after the second, 2,539 after the third, 76 after the fourth, 13 after the seventh when this build stopped) | not run |
-| top | not started: its flow reads the hub's final views | not run |
+| slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record` on the bench of `af324eb`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 |
+| hub | GDS of its swap ECO (variant `swap`: two launching flops from LVT to RVT for hold, no wire changed) on the base build, at four threads to placement and ten from the tree on; the detailed route ran again from global route at ten threads on 2026-12-26 and ended clean after ten passes in 3 h 52 min | **SIGNOFF FAIL** (`signoff run signoff/qos_hub.toml --record`, 27 of 28 checks passed, its rows not kept in `runs/signoff.csv`): port skew 62.3 ps at SS against 55.55 ps, 67 registers of `g_slice[2].g_channel[3]`'s VOQ entries 7 and 1 late; setup +19.4 ps, hold +2.2 ps, clock slew 31.1 ps at TT, IR 0.43%, DRC (36 of 174 windows), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
+| top | GDS, variant `base`, from synthesis at ten threads on both partitions' views (2026-12-26 10:03 to 11:04; the flow's own setup +42.2 ps) | not run: its levels check needs a passing hub run |
 
 Releases 1.0.1 and 1.1 below were built from commit `2ccb558`, where `rtl/` held release
 1.0.1 and the ECO of release 1.1 ran on its routed partitions.
@@ -100,29 +104,26 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- Release 1.2 is not signed off: the hub and the top have no sign-off run on it yet, and flat
-  timing, the scan shift, scan port, reset and floorplan checks of `make signoff-checks` have
-  not been run on its final netlists (see Status). The slice's bench was built at `-O0` for the
-  tests of the mends; the sign-off's own bench runs passed on the slice's run.
-- The slice's mutant draw on release 1.2 leaves one survivor, mutant 18: bit 9 of the next
-  burst stuck at 1 in the threshold of the token test for the cycle after a clear, in domain 6.
-  That level is read only by the bypass, whose request the same clear has emptied, and by the
-  park queue's eligibility, which the clear holds at 0, so no port shows the change. The twelve
-  runs pass on a copy with the mutant, and a scratch test that reaches the changed level (a
-  one-edge `rst_n`, then a BIST hold with the buckets enabled) also passes, with the level
-  differing only while no request is present (runs: Release 1.2 from the RTL). No equivalence
-  proof of it has been written yet; the draw passes (29 of 30 and 20 of 20).
+- Release 1.2 is not signed off. The hub's sign-off run fails port skew at SS: the gated
+  clock branches of VOQ entries 7 and 1 of `g_slice[2].g_channel[3]` arrive up to 62.3 ps after
+  the mean of the port registers, against 55.55 ps; the swap ECO does not touch the clock tree,
+  and no clock ECO was run. The top has no sign-off run, and flat timing, the scan shift, scan
+  port, reset and floorplan checks of `make signoff-checks` and `make handoff` have not been run
+  on its final netlists (see Status). The hub's detailed route took 3 h 52 min at ten threads
+  (1 h 39 min in release 1.0.1's build), with 13 markers left for three passes before the
+  router's stubborn-tile passes cleared them.
 - `hresetn` enters one plain flop, as `rst_n` does, with no second stage; an assertion inside
   that flop's setup window has one `hclk` period to resolve before the slave's logic reads it.
   The pin also reaches the AHB-Lite outputs through gates, a path timed as data from the pin's
   input budget to the outputs' budget. The reset entry check (`make reset-entry`) judges the
   netlist's structure only, for the reset ports it is given, with the partitions as black boxes
   at the top.
-- CI now takes about 53 min, against 7 to 11 min before, because the case of the `top-29`
-  mutant proof (`make mutant-proofs-case`) searched 16 steps for about 50 min on release 1.2's
-  RTL, near its 3,000 s limit, where the same search took 107 s on release 1.1's RTL. Both RTLs
-  give the counterexample at 12 steps and none at 10, in 11 to 12 min each, so the time is the
-  solver's, not a longer path; the case's limit and depth were left as they are.
+- The ECO stage's held rounds take the nets named in a round's marker report by reading its
+  sources as a Tcl list, which drops the escapes that the block's names keep
+  (`clknet_0_g_domain\[0\].u_request_bucket.settings_clk`), so such a net is not found and is
+  skipped without a message. On a scratch ECO of release 1.2's slice with a marker report naming
+  one net with brackets and one without, only the second was found; splitting at spaces found
+  both. Not mended, since no ECO of release 1.2 routes a net (the hub's swap ECO changes none).
 - The duplicates tool finds, in release 1.2's changes, the two modules of
   `tests/cases/reset_entry_case.v` (a case and its bad twin, alike on purpose), a netlist walk of
   `scripts/reset_entry.py` shaped like one in `scripts/netlist_graph.py`, and repeated setup
@@ -218,7 +219,7 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53%, top 1.39% (VDD; 1.26% on VSS) | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
 | flat timing across levels | closes in every mode | passes in func, shift and mbist at SS and FF: setup +49.9 ps at SS (cluster inputs), hold +5.3 ps at FF (a scan link inside the hub) | `make flat-timing` within `make signoff` on the release runs' netlists and extraction of each release, release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`) |
 | test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
-| mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 30 of 30 and 20 of 20 with the charged-level tests of the buckets run (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants` on commit `544f483`); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
+| mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 30 of 30 and 20 of 20 with the charged-level tests of the buckets run (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants` on commit `544f483`); on release 1.2 the slice's draw 30 of 30 and 20 of 20 with the burst-0 period in every request domain (`signoff run signoff/qos_slice.toml --record` on the bench of `af324eb`; 29 of 30 before it, runs: Release 1.2 from the RTL), and the hub's 28 of 30 and 19 of 20 with the same three survivors (its failing run of 2026-12-26); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
 
 ## Building
 
@@ -229,7 +230,7 @@ models only, Debian's `rumur` package.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed"; "ci: 11 passed, 0 failed" in 3,165 s on a clean clone of `45c0ddf` with the hub's detailed route beside it, most of it the case of the `top-29` proof (see Known weaknesses) |
+| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed"; "ci: 11 passed, 0 failed" in 2,254 s on a clean clone of `c370b36` at the lowest priority beside the hub's detailed route and the slice's sign-off run (the `top-29` proof's case searches 12 steps, 10 min 39 s alone; at 16 steps it took about 50 min) |
 | `make sim` | the twelve testbench runs in Verilator |
 | `make reset-entry` | the reset entry check of a level's final netlist (`RESET_ENTRY_DESIGN`), with `-synth` on the top's synthesized netlist and `-case` on its bad input |
 | `make model` | the Murphi protocol models (outside CI) |
