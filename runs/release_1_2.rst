@@ -237,6 +237,12 @@ against a mean of 341.2 ps over the port registers and a limit of 55.55 ps from 
 1.0.1's hub had 51.7 ps of port skew against the same limit. The swap ECO does not touch the
 clock tree, and the ECO stage's clock-gate sizing was not run on this build.
 
+Read from the swap variant's database: entry 7's gate (``ICGx3_ASAP7_75t_R`` at x = 211.1 um,
+y = 33.2 um) drives three ``BUFx24_ASAP7_75t_L`` roots, its own and two clones that the leaf
+split placed, at x = 172.6, 213.5 and 225.4 um, and entry 1's gate beside it drives roots at
+x = 172.3, 216.8 and 230.5 um, so each entry's flops spread over about 60 um. Which of the
+branches arrives late was not traced.
+
 .. list-table:: The hub's sign-off figures (run of 10:10, SIGNOFF FAIL)
    :header-rows: 1
 
