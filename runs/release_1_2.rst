@@ -386,6 +386,8 @@ top-29 --case`` rejected it as required in 10 min 39 s. ``.ci/run`` on a clean c
 ``c370b36`` at the lowest priority (``nice -n 19``), beside the hub's route and the slice's second
 sign-off run: ``ci: 11 passed, 0 failed`` in 2,254 s, the checks lane 2,099 s, the function lane
 2,020 s and the slice through global placement 2,120 s; ``mutant-proofs`` and ``mutant-proofs-case`` each 6 passed.
+On a clean clone of ``17970ac`` with the machine otherwise idle: ``ci: 11 passed, 0 failed`` in
+1,038 s, the checks lane 995 s.
 
 Not run
 -------
