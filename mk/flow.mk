@@ -71,6 +71,10 @@ ECO_SWAPS_ONLY ?= 0
 ECO_ROUTE_HELD ?= 1
 # Folder of SS.spef and FF.spef from a sign-off run, read in place of the flow's extraction
 ECO_SPEF_DIR ?=
+# Port skew: clock cells swapped to a faster flavor until every register is within
+# ECO_SKEW_LIMIT (ps) of the mean, 10 ps inside the specification's 5% of the period
+ECO_SKEW_SWAPS ?= 0
+ECO_SKEW_LIMIT ?= 45
 # Steps ahead of the repairs (flow/common/eco.tcl); each leaves alone what needs no change.
 ECO_SIZE_CLOCK_GATES ?= 1
 ECO_PORT_BUFFERS ?= 1
@@ -86,7 +90,7 @@ partition_eco = source=$(abspath $(BUILD))/flow/$(1)/results/asap7/$(1)/$(ECO_SO
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SWAPS_ONLY=$(ECO_SWAPS_ONLY) \
 	  ECO_SIZE_CLOCK_GATES=$(ECO_SIZE_CLOCK_GATES) ECO_PORT_BUFFERS=$(ECO_PORT_BUFFERS) \
 	  ECO_CLOCK_CELLS_TO_STRAPS=$(ECO_CLOCK_CELLS_TO_STRAPS) ECO_ROUTE_HELD=$(ECO_ROUTE_HELD) \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) && \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_SKEW_SWAPS=$(ECO_SKEW_SWAPS) ECO_SKEW_LIMIT=$(ECO_SKEW_LIMIT) && \
 	test -f $$target/6_1_fill.odb && \
 	$(call flow_make,$(1),$(ECO_VARIANT)) do-6_report do-6_final.sdc do-gds
 .PHONY: slice-eco hub-eco

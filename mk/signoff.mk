@@ -3,7 +3,8 @@
 
 SIGNOFF_CORES ?= 4
 SLICE_FINAL = $(BUILD)/flow/qos_slice/results/asap7/qos_slice/base
-# The hub is signed off on its swap ECO (hold by threshold swaps, no routing) of the base build
+# The hub is signed off on its swap ECO of the base build: threshold swaps for port skew and
+# hold, with no routing
 HUB_PLACED = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/base
 HUB_FINAL = $(BUILD)/flow/qos_hub/results/asap7/qos_hub/swap
 # The top is signed off on its base build: with the slew margin of 40% it needs no ECO
@@ -42,7 +43,7 @@ signoff-hub-build:
 	sed 's#/qos_hub/swap/#/qos_hub/base/#' signoff/qos_hub.toml > $(BUILD)/qos_hub_base.toml
 	signoff run $(BUILD)/qos_hub_base.toml --only parasitics --out $(BUILD)/signoff/qos_hub_base -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory hub-eco ECO_SOURCE=base ECO_VARIANT=swap ECO_SWAPS_ONLY=1 ECO_HOLD_MARGIN=3 \
-	  ECO_SPEF_DIR=$(abspath $(BUILD))/signoff/qos_hub_base/parasitics FLOW_THREADS=4
+	  ECO_SKEW_SWAPS=1 ECO_SPEF_DIR=$(abspath $(BUILD))/signoff/qos_hub_base/parasitics FLOW_THREADS=4
 	$(MAKE) --no-print-directory hub-views FLOW_VARIANT=swap FLOW_THREADS=$(HUB_LATE_THREADS)
 
 # The top runs at TOP_THREADS from synthesis on; its recorded runs before the final views used 4,

@@ -1,9 +1,9 @@
 # Timing ECO on a routed database, top or partition
 #
 # Optional steps ahead of the repairs, each by a variable set to 1: ECO_SIZE_CLOCK_GATES
-# (icg_sizing.tcl), ECO_PORT_BUFFERS (port_buffers.tcl) and ECO_CLOCK_CELLS_TO_STRAPS
-# (clock_cells_to_straps.tcl). New and changed cells are legalized with every other cell locked,
-# and only their nets are routed again (eco_route.tcl).
+# (icg_sizing.tcl), ECO_PORT_BUFFERS (port_buffers.tcl), ECO_CLOCK_CELLS_TO_STRAPS
+# (clock_cells_to_straps.tcl) and ECO_SKEW_SWAPS (skew_swaps.tcl). New and changed cells are
+# legalized with every other cell locked, and only their nets are routed again (eco_route.tcl).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -195,6 +195,12 @@ if {!$swaps_only && [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_
     }
     utl::info FLW 319 "Slew: [get_full_name $cell] $master to [get_property $cell ref_name], [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
   }
+}
+
+# Port skew by clock cell swaps (skew_swaps.tcl), ahead of hold, which they move
+if {[eco_step ECO_SKEW_SWAPS]} {
+  source $::env(FLOW_COMMON)/skew_swaps.tcl
+  balance_port_skew clk slow $::env(ECO_SKEW_LIMIT)
 }
 
 # Hold by threshold swap. A cell on a short path takes the next slower threshold (SL, L, R) if
