@@ -80,7 +80,7 @@ to their own clock. The first register of each is a plain flop on its own
 clock, ``u_reset_tree.stage1`` for ``rst_n`` and ``u_ahb_slave.hresetn_q`` for
 ``hresetn``, so the release must meet the budgets under *Port timing*.
 ``hresetn`` also reaches the AHB-Lite outputs through gates, which show their
-reset values as soon as the pin is low. Inside, the resets act only on clock
+reset values from the fall of the pin up to the first edge that samples it high. Inside, the resets act only on clock
 edges, so each clock must run while its reset is low. ``test_mode`` holds both
 inactive. The cycle counts that follow from the reset tree are in the
 interface under *Resets* and *Hand-out after reset*.
@@ -98,8 +98,9 @@ interface under *Resets* and *Hand-out after reset*.
 
 ``hresetn`` alone
    ``hresetn`` may be applied on its own at any time. It disturbs no traffic and
-   no register, and an access that was already handed to the crossing is still
-   performed once.
+   no register. An access that was handed to the crossing before the first edge
+   that samples the pin low is still performed once, and any later one is
+   dropped.
 
 Power-on
    Both resets must be asserted with both clocks running. The crossing's

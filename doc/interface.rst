@@ -247,8 +247,8 @@ AHB-Lite and scan
      - out
      - 1
      - ``hclk``
-     - low in wait states and in the first ERROR cycle, 1 while ``hresetn``
-       is low
+     - low in wait states and in the first ERROR cycle, 1 during ``hresetn``
+       as under *Resets*
    * - ``ahb_hrdata``
      - out
      - 32
@@ -258,7 +258,7 @@ AHB-Lite and scan
      - out
      - 1
      - ``hclk``
-     - 1 for ERROR, 0 while ``hresetn`` is low
+     - 1 for ERROR, 0 during ``hresetn`` as under *Resets*
    * - ``scan_in``
      - in
      - 136
@@ -458,9 +458,11 @@ Apart from the output gates it acts only on ``hclk`` edges. Traffic, register
 contents and a running BIST pass carry on unaffected. Let *H* be the first
 ``hclk`` edge that samples ``hresetn`` low.
 
-* Whenever the ``hresetn`` pin is low, the AHB-Lite outputs show their reset
-  values (``ahb_hreadyout`` 1, ``ahb_hresp`` and ``ahb_hrdata`` 0) through
-  gates, whatever the slave's state. In test mode they do not.
+* The AHB-Lite outputs show their reset values (``ahb_hreadyout`` 1,
+  ``ahb_hresp`` and ``ahb_hrdata`` 0), whatever the slave's state, whenever the
+  ``hresetn`` pin is low and in every ``hclk`` cycle that follows an edge that
+  samples it low, that is from the fall of the pin up to the first edge that
+  samples it high. In test mode they do not.
 * ``hresetn`` enters one plain flop on ``hclk`` before any logic, so the
   slave acts as idle from edge *H+1* up to and including the first edge that
   samples ``hresetn`` high. At those edges it abandons the access in progress
@@ -469,14 +471,15 @@ contents and a running BIST pass carry on unaffected. Let *H* be the first
 * A register access is handed to the crossing at the end of its first
   data-phase cycle, or later while an access from before an earlier
   ``hresetn`` still waits to be launched. It is dropped if ``hresetn`` is
-  sampled low at or before the edge ahead of that hand-off edge. Otherwise it
-  is performed exactly once on the ``clk`` side, and the data of a read is
-  discarded.
+  sampled low at or before that hand-off edge. Otherwise it is performed
+  exactly once on the ``clk`` side, and the data of a read is discarded.
 * After the release a new register access, one in the first ``hclk`` cycle
-  included, waits until the old request has drained and then completes
+  included, waits until the older accesses have drained and then completes
   normally. With ``hclk`` at exactly three ``clk`` periods a slice or hub
   register access then takes 7 to 12 wait states, depending on how far the old
-  request had got.
+  request had got, and 13 to 18 if an access from before an earlier
+  ``hresetn`` still waits to be launched during the new access's address
+  phase.
 
 Power-on
 --------

@@ -269,16 +269,20 @@ performed that the master did not issue:
   same way. The agent's read data is written only with a rising ``ack`` and
   is kept out of the ``rst_n`` reset, so a read that the ``hclk`` side sees
   answered before it sees ``clk_in_reset`` ends OKAY with the value read.
-* ``hresetn`` resets the rest of the ``hclk`` logic, but the pending and held
-  registers ignore it. An access that was queued is therefore performed exactly
-  once, with its result discarded, and a new access waits until the crossing is
-  idle. Clearing the request instead could let the ``clk`` side capture the
-  held registers in the cycle that reset clears them, and perform a write that
-  nobody issued. ``hresetn`` enters one plain flop on ``hclk``
-  (``hresetn_q``) before the access state machine, the queue and
-  ``reset_seen``, so an asynchronous assertion reaches them only at a clock
-  edge, and the pending registers take a whole access or none of it. Gates
-  show the reset values on the AHB-Lite outputs while the pin is low.
+* ``hresetn`` resets the rest of the ``hclk`` logic through one plain flop on
+  ``hclk`` (``hresetn_q``) ahead of the access state machine, the queue and
+  ``reset_seen``. An asynchronous assertion therefore reaches them only at a
+  clock edge, and the pending registers take a whole access or none of it. The
+  held registers ignore ``hresetn``, because clearing the request could let the
+  ``clk`` side capture them in the cycle that reset clears them, and perform a
+  write that nobody issued. The pending registers ignore it too, except for an
+  access queued at the edge that first samples ``hresetn`` low, where
+  ``hresetn_q`` is still high. The pin was already low when that access was
+  taken, so its master was in reset, and the registered queue strobe
+  (``queued_q``) withdraws it at the next edge, before it can be launched.
+  Every other queued access is performed exactly once, with its result
+  discarded, and a new access waits until the crossing is idle. Gates show the
+  reset values on the AHB-Lite outputs while the pin or ``hresetn_q`` is low.
 
 The agent has no time-out, because the partitions always answer, in a BIST hold
 too.

@@ -2,11 +2,11 @@
 // A legal access is queued in the pending registers at the end of its first data
 // phase cycle, and moves into the held registers with a rising req once the
 // crossing is idle. The slave inserts wait states until the synchronized ack of that
-// request. Pending and held registers ignore hresetn, so a queued access is still
-// performed exactly once, and only the clk_in_reset handshake clears them.
+// request. Held registers ignore hresetn, so a launched access is still performed
+// exactly once, and only the clk_in_reset handshake clears them.
 // hresetn reaches the registers through one plain flop on hclk, so an assertion
 // at any time loads every register from settled logic; the AHB-Lite outputs show
-// their reset values whenever the pin is low.
+// their reset values while the pin or that flop is low.
 module qos_ahb_slave #(
   parameter DOMAINS = 8
 ) (
@@ -55,7 +55,7 @@ module qos_ahb_slave #(
     hresetn_q <= hresetn;
 
   wire reset = !hresetn_q && !test_mode;
-  wire outputs_reset = !hresetn && !test_mode;
+  wire outputs_reset = (!hresetn || !hresetn_q) && !test_mode;
 
   // synchronizers from clk
   wire ack_sync;
@@ -91,8 +91,13 @@ module qos_ahb_slave #(
   reg        pending_write;
   reg [31:0] pending_wdata;
 
+  // An access queued at the edge that first samples hresetn low took its data
+  // from a master in reset, so it is withdrawn at the next edge, before launch.
+  reg  queued_q;
+  wire withdraw = reset && queued_q;
+
   wire crossing_idle = !req && !ack_sync && !reset_seen && !clk_in_reset_sync;
-  wire launch = pending_valid && crossing_idle;
+  wire launch = pending_valid && crossing_idle && !withdraw;
 
   // access state
   reg  [2:0]  state;
@@ -180,10 +185,13 @@ module qos_ahb_slave #(
       pending_offset <= address_offset;
       pending_write <= address_write;
       pending_wdata <= address_write ? ahb_hwdata : 32'd0;
-    end else if (launch) begin
+    end else if (withdraw || launch) begin
       pending_valid <= 1'b0;
     end
   end
+
+  always @(posedge hclk)
+    queued_q <= queue;
 
   // held request
   // The request is cleared by the clk reset handshake or by its own ack, never by

@@ -2277,6 +2277,93 @@ module qos_tb;
     check_credits_home("reset_clk");
   endtask
 
+  // hresetn pulses inside one access
+  // Each fall comes a little after the falling edge, and from then on the
+  // master drives IDLE and the reset value of its data register, as an
+  // asynchronously reset master does.
+  task automatic check_hresetn_pulses();
+    logic [31:0] address = bucket_address(3, 7, 0);
+    logic [31:0] value;
+
+    // write whose first data-phase cycle ends with hresetn low is dropped
+    ahb_write(address, bucket_value(0, 37, 12'h037));
+    @(negedge hclk);
+    while (!ahb_hreadyout)
+      @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = bucket_value(0, 73, 12'h073);
+    #0.3;
+    hresetn = 1'b0;
+    ahb_hwdata = 32'h0BAD_0BAD;
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_read(address, value);
+    if (value != bucket_value(0, 37, 12'h037))
+      fail($sformatf("write with hresetn low at the end of its first data-phase cycle was performed (%h)", value));
+    ahb_write(address, bucket_value(0, 73, 12'h073));
+    ahb_check(address, bucket_value(0, 73, 12'h073));
+
+    // one-edge pulse in a wait state, then IDLE to a selected slave
+    @(negedge hclk);
+    while (!ahb_hreadyout)
+      @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 32'h500C;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (ahb_hreadyout)
+      fail("DOMAINS read took no wait state");
+    @(negedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    #(hclk_period / 2.0 - 0.2);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("IDLE after a one-edge hresetn in a wait state: hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
+    ahb_hsel = 1'b0;
+    ahb_check(32'h500C, domains);
+
+    // one-edge pulse in the first ERROR cycle
+    @(negedge hclk);
+    while (!ahb_hreadyout)
+      @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 32'h6000;
+    ahb_htrans = 2'b10;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (ahb_hreadyout || !ahb_hresp)
+      fail("read of 6000 did not start its ERROR");
+    #0.3;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    #(hclk_period / 2.0 - 0.2);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("IDLE after a one-edge hresetn in the first ERROR cycle: hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
+    ahb_hsel = 1'b0;
+    ahb_check(address, bucket_value(0, 73, 12'h073));
+  endtask
+
   // hresetn alone during a write and during a read
   task automatic run_reset_hclk();
     logic [31:0] value;
@@ -2338,6 +2425,8 @@ module qos_tb;
       if (r == 0)
         ahb_check(32'h4400, 32'h1);
     end
+
+    check_hresetn_pulses();
 
     tick(20);
     stop_traffic();
