@@ -9,13 +9,12 @@ over. The behaviour at the ports is in the *Fiddlehead-QoS interface* and the
 design in the *Fiddlehead-QoS specification*.
 
 Every measured figure below names the run record in ``runs/`` that made it, by
-its title. Release 1.1 is signed off. One ``make signoff`` from an empty folder
-built it together with its base, release 1.0.1, gave SIGNOFF PASS at every
-level of both, and closed flat timing across the levels in every mode
-(*Release 1.1 in one make*). Its timing figures are under *Closure* and its
-power and IR figures under *Power*. What is not measured or not recorded is said
-where it applies: the clock arrivals by level under *Clocks*, the partitions'
-drops on VSS under *Power* and the scan capture cycles under *Scan*. Figures
+its title. Release 1.2 is signed off: its record runs of the sign-off command
+gave SIGNOFF PASS at every level, and flat timing closed across the levels in
+every mode (*Release 1.2 from the RTL*). Its timing figures are under
+*Closure* and its power and IR figures under *Power*. What is not measured or
+not recorded is said where it applies: the clock arrivals by level under
+*Clocks* and the scan capture cycles under *Scan*. Figures
 that include an SRAM rest on its typical-only timing view and are estimates.
 
 
@@ -192,44 +191,38 @@ Closure
      - Figures
      - Run record
    * - slice
-     - setup +121.1 ps at SS, hold +6.1 ps at worst, port skew 21.7 ps
-     - *Release 1.0.1 in one make*
+     - setup +77.2 ps at SS, hold +7.5 ps at worst, port skew 17.4 ps
+     - *Release 1.2 from the RTL*
    * - hub (swap ECO)
-     - setup +15.3 ps at SS, hold +1.1 ps at worst, port skew 51.7 ps
+     - setup +17.7 ps at SS, hold +3.1 ps at worst, port skew 43.8 ps
        against at most 55.6 ps
-     - *Release 1.0.1 in one make*
+     - *Release 1.2 from the RTL*
    * - top
-     - setup +80.0 ps at SS, hold +12.5 ps at FF, port skew 16.6 ps, with the
-       partitions as timing views
-     - *Release 1.0.1 in one make*
+     - setup +93.4 ps at SS, hold +15.1 ps at worst, port skew 8.5 ps, with
+       the partitions as timing views
+     - *Release 1.2 from the RTL*
    * - flat
-     - passes in func, shift and mbist: setup +49.9 ps at SS from
-       ``cluster2_req_valid`` into ``u_slice2``, hold +5.3 ps at FF on a
-       scan link inside the hub
-     - *Release 1.0.1 in one make*
+     - passes in func, shift and mbist: setup +63.7 ps at SS from
+       ``cluster2_req_valid`` into ``u_slice2``, hold +3.1 ps at FF from the
+       hub's ``bist_write_q`` to a staging SRAM's ``wen_in``
+     - *Release 1.2 from the RTL*
 
-Every figure is from the release runs of the sign-off command and
-``make flat-timing`` in the build of commit ``51f1d51`` (release 1.0.1, one
-``make signoff`` from an empty folder), which gave the figures of the build of
-release 1.0 (commit ``7ca8956``) to the digit.
-
-Release 1.1 keeps these figures except at the slice, whose worst setup path is
-now the new STATUS clear from ``cfg_address[4]``, at +104.4 ps, and whose hold
-is +6.0 ps. Its figures are from the release runs of the release 1.1
-configurations and the checks of release 1.1 in the build of commit
-``2ccb558`` (release 1.1, one ``make signoff`` from an empty folder, which also
-rebuilt release 1.0.1 with the figures above; *Release 1.1 in one make*). Flat
-timing gave the same figures as above, with the same worst paths. At the ports, release 1.1 adds paths from ``cfg_req``,
-``cfg_write``, ``cfg_address`` and ``cfg_wdata[2:0]`` to the STATUS flops of
-each partition, within the same budgets.
+Every figure is from the record runs of the sign-off command on release 1.2
+(commit ``85aadd8``) and from ``make flat-timing`` on their netlists and
+extraction. Releases 1.0.1 and 1.1 had setup +121.1 and +104.4 ps at the
+slice, +15.3 ps at the hub, +80.0 ps at the top and +49.9 ps in flat timing,
+with flat hold +5.3 ps at FF (*Release 1.1 in one make*). Release 1.2's slice
+reads less setup room because its worst path is now a bucket write into the
+token test, and the hub's port skew holds through the clock gates' threshold
+swaps in its swap ECO.
 
 The cluster inputs have the least room. The slice repairs them in its flow
 against 630 ps, where its budget is 530 ps, because flat timing derates the
 top's whole clock latency on them and read them at least 80 ps worse than the
 slice's own run (*Flat timing on the top with the clock trunk*). With that,
-flat timing keeps +49.9 ps at SS on them. The least hold room in flat timing,
-+5.3 ps at FF, is on a scan link inside the hub (from a queue entry's ``QN`` to
-the next entry's ``SI``).
+flat timing keeps +63.7 ps at SS on them in release 1.2. The least hold room in
+flat timing, +3.1 ps at FF, is inside the hub, from ``bist_write_q`` to a
+staging SRAM's ``wen_in``, as in the hub's own run.
 
 The partitions' Liberty views hold one value for each arc, which at FF lies
 about 3% later than the partition's own early analysis and flat timing (7 ps
@@ -265,28 +258,26 @@ the top and 1% for each partition.
      - Run record
    * - slice
      - 1%
-     - 0.26% on VDD
-     - *Release 1.1 in one make*
+     - 0.28% on VDD, 0.26% on VSS
+     - *Release 1.2 from the RTL*
    * - hub
      - 1%
-     - 0.53% on VDD
-     - *Release 1.1 in one make*
+     - 0.40% on VDD, 0.43% on VSS
+     - *Release 1.2 from the RTL*
    * - top
      - 2%
      - 1.39% on VDD, 1.26% on VSS
-     - *Release 1.1 in one make*
+     - *Release 1.2 from the RTL*
 
-Every figure is from the release runs, which hold both supply nets of every
-level to its limit. The run record gives the partitions' drops on VDD only, so
-their figures on VSS are not stated here. Added, the drops stay within 3% from
-the top's pins to any cell.
+Every figure is from the record runs of release 1.2, which hold both supply
+nets of every level to its limit. Added, the drops stay within 3% from the
+top's pins to any cell.
 
-The release runs also measure the power, on the final netlists with their
+The same runs also measure the power, on the final netlists with their
 extracted parasitics at the typical corner, at the activity of the testbench's
 workload run and with 1.2 mW for every SRAM. Each slice draws 30.0 mW, the hub
-24.7 mW and the whole block 150.1 mW, in which each partition counts with its
-own run's power (*Release 1.1 in one make*).
-
+24.6 mW and the whole block 150.0 mW, in which each partition counts with its
+own run's power (*Release 1.2 from the RTL*).
 
 Keep-out
 ========

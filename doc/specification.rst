@@ -870,6 +870,16 @@ gate, buffered its 20 scan inputs and moved 6 clock buffers. The routed slice
 then read 34.8 ps of clock skew, 22.9 ps of clock slew at TT and 21.5 ps of
 port skew in its sign-off run (same record).
 
+The routed hub gets one more clock step in its swap ECO. While some register
+arrives more than 45 ps after the mean at SS (10 ps inside the limit), the
+clock cell on its path that gains most takes a faster threshold, unless a
+register below that cell would then fall as far under the mean. A threshold
+swap keeps footprint, pins and wires. In release 1.2 the builder had put the
+gates of three VOQ entries of ``g_slice[2].g_channel[3]`` behind a delay
+buffer, and their registers arrived up to 62.3 ps after the mean. The step
+took ten VOQ and response queue gates from RVT to LVT, one of them on to
+SLVT, and port skew fell to 43.8 ps (runs: *Release 1.2 from the RTL*).
+
 Latency and skew
 ----------------
 

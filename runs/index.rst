@@ -441,7 +441,16 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 36 of 174 windows)
      - 8,476.7 (sign-off)
      - Release 1.2 from the RTL
-   * - top, release 1.2 from the RTL (2026-12-26)
+   * - hub, release 1.2, swap ECO with skew swaps (2026-12-26)
+     - final (GDS), SIGNOFF PASS, port skew 43.8 ps
+     - +17.7 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, worst corner)
+     - 0
+     - 0 (sign-off, 36 of 174 windows)
+     - 8,476.7 (sign-off)
+     - Release 1.2 from the RTL
+   * - top, release 1.2 from the RTL of ``8b75307`` (2026-12-26 10:03)
      - final (GDS), no sign-off run
      - +42.2 (flow)
      - 0 (flow)
@@ -449,6 +458,15 @@ produce that figure. The records beside this page give the cause, the fix and th
      - -
      - 0 (router)
      - -
+     - Release 1.2 from the RTL
+   * - top, release 1.2 from the RTL of ``85aadd8`` (2026-12-26 13:09)
+     - final (GDS), SIGNOFF PASS
+     - +93.4 (sign-off, SS)
+     - 0
+     - +15.1 (sign-off, worst corner)
+     - -
+     - 0 (sign-off, 152 of 760 windows)
+     - 1,318.8 (sign-off, the top's own cells)
      - Release 1.2 from the RTL
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
@@ -464,5 +482,5 @@ wires with their patches, budgets read again, and the top's slew pin*, *Slice sl
 top's long nets*, *The partitions' fast views and hold at the top*, *Release 1.0*, *Release 1.0.1 in one
 make*, *ECO with a new cell on the routed hub*, *Route cost of an ECO*, *Release 1.1 as an
 ECO*, *Release 1.1 in one make* (release 1.0.1 and 1.1 from an empty folder, with their
-sign-off, checks and hand-off) and *Release 1.2 from the RTL* (three RTL mends, their tests
-before and after, and the new layout).
+sign-off, checks and hand-off) and *Release 1.2 from the RTL* (four RTL mends, their tests
+before and after, the new layout, the hub's skew swaps and the sign-off of every level).

@@ -2,7 +2,7 @@ Release 1.2 from the RTL
 ========================
 
 Release 1.2 mends three faults of release 1.1 and is laid out again from the RTL, with no ECO but
-the hub's threshold swaps for hold, as in earlier builds. Its RTL is release 1.1's (the STATUS clear
+the hub's threshold swaps, for hold as in earlier builds and now also for port skew. Its RTL is release 1.1's (the STATUS clear
 of its patches now in ``rtl/``) with three changes:
 
 * The token test. The registered level of a bucket tested the count register of the select
@@ -110,6 +110,43 @@ own logic synthesized as CI does:
 
 The four-state reset check passed on the new RTL (RESET XCHECK PASS), and ``make
 mutant-proofs`` proved all six surviving mutants on it (6 passed).
+
+``hresetn`` at its first sampled edge
+-------------------------------------
+
+The first mend of ``hresetn`` (commit ``8b75307``) had a fault of its own. The slave read only
+the registered reset, which still held 1 at the first edge *H* that samples the pin low, so at
+*H* it queued a write whose data came from a master already in reset and launched it at *H+1*.
+After a pulse sampled at *H* alone, the outputs, gated by the pin only, showed the abandoned
+access's wait state or second ERROR cycle to the master's first IDLE. The mend (commit
+``85aadd8``) registers the queue strobe (``queued_q``), withdraws an access queued at *H* at the
+next edge before it can launch, and shows the outputs' reset values while the pin or
+``hresetn_q`` is low. All its inputs are registered, so the reset entry check's rule still holds.
+
+``reset_hclk`` gained three checks: a write to ``0x3070`` with ``hresetn`` falling in its first
+data-phase cycle (the master then drives IDLE and ``0x0BAD0BAD``), and one-edge pulses in a
+DOMAINS read's wait state and in an ERROR's first cycle, each followed by an IDLE. On the RTL of
+``8b75307`` (``make sim TEST=reset_hclk``)::
+
+   BENCH ERROR cycle 1011: write with hresetn low at the end of its first data-phase cycle was performed (03ad0bad)
+   BENCH ERROR cycle 1078: IDLE after a one-edge hresetn in a wait state: hreadyout 0 hresp 0
+   BENCH ERROR cycle 1120: IDLE after a one-edge hresetn in the first ERROR cycle: hreadyout 1 hresp 1
+   BENCH FAIL (3 errors)
+
+With the mend, ``reset_hclk`` ended in cycle 1181 with no error and ``make sim`` passed all
+twelve runs. Those runs were on a copy whose slave differed from the committed one only in how
+the withdraw term is written; the sign-off runs below ran the bench on the committed RTL.
+
+A scratch copy of the bench (not kept) swept one to five ``hresetn`` pulses over a chain of
+register writes at seven clk/hclk phases, with the assertion edge, pulse length and next access
+offset varied: 17,479 cases, each access dropped or performed as the interface's rule says, and a
+read-back of every register. With ``hclk`` at exactly three ``clk`` periods a new access took
+7 to 12 wait states when no older access was still waiting to be launched, and 13 to 18 when one
+was (13 to 17 with two pulses, up to 18 with three). The crossing gives the same bound: launch to
+OKAY is 5 ``hclk`` edges and launch to launch at least 8, so an access that waits behind one
+queued after an earlier pulse ends at most 18 wait states after its address phase. Close to
+phase alignment each synchronizer can take one more ``hclk`` edge, which the zero-delay
+simulation does not show.
 
 Floorplan check
 ---------------
@@ -240,57 +277,217 @@ clock tree, and the ECO stage's clock-gate sizing was not run on this build.
 Read from the swap variant's database: entry 7's gate (``ICGx3_ASAP7_75t_R`` at x = 211.1 um,
 y = 33.2 um) drives three ``BUFx24_ASAP7_75t_L`` roots, its own and two clones that the leaf
 split placed, at x = 172.6, 213.5 and 225.4 um, and entry 1's gate beside it drives roots at
-x = 172.3, 216.8 and 230.5 um, so each entry's flops spread over about 60 um. Which of the
-branches arrives late was not traced.
+x = 172.3, 216.8 and 230.5 um, so each entry's flops spread over about 60 um.
 
-.. list-table:: The hub's sign-off figures (run of 10:10, SIGNOFF FAIL)
+The other 27 checks passed. The record run wrote the hub's rows to ``runs/signoff.csv``; since
+the run failed, those rows were not kept.
+
+Port skew by threshold swaps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A trace of the clock paths in the sign-off run's own extraction at SS (its database, SDC and
+``SS.spef`` loaded in OpenROAD) found the late side above the gates, not in the leaf split.
+Entries 7, 1 and 2 of the queue take their gates' clock from ``clkbuf_leaf_14_clk``, which the
+tree builder had hung behind ``delaybuf_4_clk``, a ``BUFx24`` that it added for balance:
+
+.. list-table:: Clock arrival at SS at the gates of ``g_slice[2].g_channel[3]``'s queue (ps)
+   :header-rows: 1
+
+   * - entry
+     - gate's CLK
+     - gate's GCLK
+     - path from ``clkbuf_2_3__f_clk``
+   * - 7 and 1
+     - 244.3
+     - 309.2, 308.7
+     - ``delaybuf_4_clk`` (out 206.3), ``clkbuf_leaf_14_clk`` (out 243.4)
+   * - 0
+     - 207.0
+     - 268.2
+     - ``clkbuf_leaf_15_clk`` (out 203.7)
+   * - 3
+     - 201.9
+     -
+     - ``clkbuf_leaf_13_clk_split0`` (out 201.6)
+
+Every cell on those paths keeps footprint and pins across the three thresholds, so a faster
+threshold moves a branch earlier with no wire changed. ``flow/common/skew_swaps.tcl`` (commit
+``a6949af``), run by the swap ECO with ``ECO_SKEW_SWAPS=1`` ahead of the hold swaps, measures
+every register's latency as sign-off does, midway between early and late at SS, and while the
+latest is more than 45 ps after the mean (10 ps inside the limit) swaps the one cell on its clock
+path that gains most, unless a register below that cell would then fall as far under the mean.
+The first tries read ``arrival_max_rise``, which carries the 5% late derate (433.8 ps where
+sign-off reads 403.6), and then re-read latencies without updating timing, which found no gain;
+the step as committed gives sign-off's figure to 0.1 ps. On the base database with the base
+extraction (``make hub-eco ECO_SOURCE=base ECO_VARIANT=swap ECO_SWAPS_ONLY=1
+ECO_HOLD_MARGIN=3 ECO_SKEW_SWAPS=1 ECO_SPEF_DIR=...``, 12:49 to 13:05 with the report and GDS)
+it made 11 swaps on 10 gates, about 25 s a swap: ten gates from RVT to LVT, and entry 7's gate
+once more from LVT to SLVT::
+
+   [INFO FLW-0341] Skew swaps: mean clock arrival 341.2 ps, limit 45.0 ps
+   [INFO FLW-0343] Skew swap g_slice[2].g_channel[3].u_voq.u_queue.g_entry[7].u_gate.u_icg ICGx3_ASAP7_75t_R to ICGx3_ASAP7_75t_L, g_slice[2].g_channel[3].u_voq.u_queue.g_entry[7].data[52]$_DFF_P_/CLK 403.5 to 386.5 ps
+   [INFO FLW-0343] Skew swap g_slice[2].g_channel[3].u_voq.u_queue.g_entry[1].u_gate.u_icg ICGx3_ASAP7_75t_R to ICGx3_ASAP7_75t_L, g_slice[2].g_channel[3].u_voq.u_queue.g_entry[1].data[7]$_DFF_P_/CLK 397.3 to 381.2 ps
+   ...
+   [INFO FLW-0343] Skew swap g_slice[2].g_channel[3].u_voq.u_queue.g_entry[7].u_gate.u_icg ICGx3_ASAP7_75t_L to ICGx3_ASAP7_75t_SL, g_slice[2].g_channel[3].u_voq.u_queue.g_entry[7].data[52]$_DFF_P_/CLK 386.6 to 376.2 ps
+   [INFO FLW-0344] Skew swaps: 11
+   [INFO FLW-0303] Hold swaps: 2
+
+The other eight gates are entries 4 and 2 of ``g_slice[2].g_channel[3]`` (entry 2's behind the
+same delay buffer), entries 4 and 1 of ``g_slice[3].g_channel[3]``, entries 4, 1 and 0 of
+``g_slice[3].g_channel[1]``, and entry 4 of ``g_slice[0]``'s response queue, each swap gaining 9
+to 17 ps. The hold swaps were the same two flops as before. The views followed (``make hub-views FLOW_VARIANT=swap FLOW_THREADS=10``, one session
+a corner, 13:05 to 13:09), and ``make signoff-hub-build`` now runs the swap ECO with the step.
+
+The first sign-off run of this database (13:06 to 13:57) passed every check but one: the
+clocks check failed only on the row of ``signoff/pending`` that had listed the port skew, since
+nothing failed under it any more (``nothing fails under the pending row ...: remove the row``).
+The row was taken out, and the run was repeated on the committed RTL and bench (``85aadd8``)
+with ``--record`` from 14:14 to 15:04::
+
+   PASS  clocks       15 of 15 items passed, 2984 s
+   PASS  mutants      2 of 2 items passed, 2835 s
+   PASS  drc          3 of 3 items passed, 2683 s
+   SIGNOFF PASS qos_hub: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: The hub's sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (release build of ``2ccb558``)
+     - release 1.2, first swap ECO (10:10, SIGNOFF FAIL)
+     - release 1.2 with skew swaps (14:14, SIGNOFF PASS)
+   * - setup at SS
+     - +15.3 ps
+     - +19.4 ps
+     - +17.7 ps
+   * - hold (worst corner)
+     - +1.1 ps
+     - +2.2 ps
+     - +3.1 ps
+   * - port skew at SS
+     - 51.7 ps
+     - 62.3 ps, over the 55.55 ps limit
+     - 43.8 ps (``g_slice[3].g_channel[0]`` entry 4 at 384.3 ps, mean 340.5 ps)
+   * - clock slew at TT
+     - 29.0 ps
+     - 31.1 ps
+     - 31.1 ps
+   * - worst slew at SS
+     - 317.2 ps
+     - not read
+     - 310.5 ps (limit 320 ps)
+   * - IR drop, VDD
+     - 0.53%
+     - 0.43%
+     - 0.40% (0.43% on VSS)
+   * - cell area
+     - 8,477.2 um2
+     - 8,476.7 um2
+     - 8,476.7 um2
+   * - mutants
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (the same survivors 3, 5 and 92)
+   * - coverage
+     - not recorded here
+     - 100% of lines, 99.2% of branches
+     - 100% of lines, 99.2% of branches
+
+DRC ran on 36 of 174 windows with no marker outside the 13 stock rules. The run's rows are in
+``runs/signoff.csv``. The slice's sign-off was repeated beside it on the same commit
+(14:14 to 14:56, ``--record``): SIGNOFF PASS, 28 checks, with every figure as in its run
+below, so its rows did not change.
+
+The top
+-------
+
+``make top-route TOP_VARIANT=base FLOW_THREADS=10`` first ran from 10:03 to 11:04 on the RTL of
+``8b75307``, on the hub's views from its first swap ECO: detailed route 37 min (3,916 markers
+after the first pass, 338 after the second, 137 after the third, none after the fourth), flow
+setup +42.2 ps. That build was not signed off, since the hub then failed port skew.
+
+With the slave's mend (``85aadd8``) and the hub's views from the swap ECO with skew swaps (13:05
+to 13:09), ``make top-route`` and ``make top-final`` ran again from synthesis at ten threads,
+13:09 to 14:05: global placement 6 min 23 s, global route 4 min 43 s, detailed route 35 min 30 s
+(4,027 markers after the first pass, 305 after the second, 175 after the third, none after the
+fourth), and the flow reported setup +1.1 ps and hold +8.8 ps on its own margins (TNS 0).
+
+``signoff run signoff/qos_top.toml -j 10 --record`` after both partitions' runs (15:05 to
+16:00)::
+
+   PASS  slack        45 of 45 items passed, 54 s
+   PASS  clocks       24 of 24 items passed, 483 s
+   PASS  mutants      2 of 2 items passed, 1322 s
+   PASS  lvs          7 of 7 items passed, 1769 s
+   PASS  drc          3 of 3 items passed, 2923 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PASS qos_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: The top's sign-off figures
    :header-rows: 1
 
    * - figure
      - release 1.1 (release build of ``2ccb558``)
      - release 1.2
    * - setup at SS
-     - +15.3 ps
-     - +19.4 ps
+     - +80.0 ps
+     - +93.4 ps (``cluster2_req_valid`` into ``u_slice2``)
    * - hold (worst corner)
-     - +1.1 ps
-     - +2.2 ps
-   * - port skew at SS
-     - 51.7 ps
-     - 62.3 ps, over the 55.55 ps limit
+     - +12.5 ps
+     - +15.1 ps
+   * - port skew
+     - 16.6 ps
+     - 8.5 ps
    * - clock slew at TT
-     - 29.0 ps
-     - 31.1 ps
-   * - IR drop, VDD
-     - 0.53%
-     - 0.43%
-   * - cell area
-     - 8,477.2 um2
-     - 8,476.7 um2
-   * - placed cells
-     - 42,812
-     - 42,708
+     - 32.8 ps
+     - 35.5 ps
+   * - worst slew at SS
+     - 299.4 ps
+     - 317.1 ps (limit 320 ps)
+   * - IR drop, VDD and VSS
+     - 1.39%, 1.26%
+     - 1.39%, 1.26%
    * - mutants
      - 28 of 30, 19 of 20
-     - 28 of 30, 19 of 20 (the same survivors 3, 5 and 92)
+     - 28 of 30, 19 of 20 (survivors 22, 29 and 94 as before)
    * - coverage
-     - not recorded here
+     - 99.3% of lines, 98.3% of branches (bench of ``90acb20``)
      - 100% of lines, 99.2% of branches
 
-The other 27 checks passed: DRC on 36 of 174 windows with no marker outside the 13 stock
-rules, LVS, routing, equivalence, crossings, bench and gate-level runs among them. The record
-run wrote the hub's rows to ``runs/signoff.csv``; since the run failed, those rows were not
-kept, and the file still holds release 1.0.1's hub rows.
+DRC ran on 152 of 760 windows with no marker outside the 17 stock rules. The three branches that
+coverage misses are the hub's ``qos_hub_staging.v:201``, the slice's ``qos_token_bucket.v:83`` and
+the slave's ``qos_ahb_slave.v:124``, the path in which an access in its first data-phase cycle
+waits because an earlier access still holds the pending registers. The top's picture is drawn
+from the final databases (``make top-image FLOW_VARIANT=base``, the hub's base and swap variants
+having the same geometry):
 
-The top
--------
+.. image:: release_1_2_top.png
 
-``make top-route TOP_VARIANT=base FLOW_THREADS=10`` started at 10:03 on both partitions' views
-(the hub's from its swap variant) and ran on to the final database and GDS by 11:04: detailed
-route 37 min (3,916 markers after the first pass, 338 after the second, 137 after the third, none after the fourth),
-and the flow reported setup +42.2 ps on its own margins (TNS 0). The top's sign-off, flat
-timing, ``make signoff-checks`` and ``make handoff`` were not started, since the top's levels
-check needs a passing hub run.
+Checks and flat timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-checks`` from 15:25, once the top's run had written its netlist and extraction,
+to 15:55 (exit 0)::
+
+   RESET XCHECK PASS    (x4: the top's RTL, the top's netlist with both partitions', slice, hub)
+   SCAN SHIFT PASS      (x3)
+   RESET ENTRY PASS     (x3)
+   CHECK FLOORPLAN PASS (x3)
+   SCAN PORT PROOF PASS: no register or output of qos_top depends on any of its 136 scan inputs
+   SCAN PORT PROOF PASS: no register or output of qos_slice depends on any of its 20 scan inputs
+   SCAN PORT PROOF PASS: no register or output of qos_hub depends on any of its 48 scan inputs
+   flat func/SS: setup 63.7 ps, hold 18.6 ps
+   flat func/FF: setup 287.2 ps, hold 3.1 ps
+   flat func/FF: worst hold from u_hub/bist_write_q$_SDFF_PP0_/QN to u_hub/u_staging.g_bank[0].u_stage.u_macro/wen_in
+   flat shift/SS: setup 7299.2 ps, hold 36.8 ps
+   flat shift/FF: setup 7530.4 ps, hold 3.1 ps
+   flat mbist/SS: setup 63.7 ps, hold 18.6 ps
+   flat mbist/FF: setup 287.2 ps, hold 3.1 ps
+   FLAT TIMING PASS
+
+Flat hold at FF (+3.1 ps) is 2.2 ps less than in release 1.0.1, on a path inside the hub that
+the hub's own run reads at +3.1 ps too (the swap ECO's first hold swap, ``bist_address_q[6]``, is
+on the same SRAM's pins).
 
 Sign-off of the slice
 ---------------------
@@ -387,12 +584,23 @@ top-29 --case`` rejected it as required in 10 min 39 s. ``.ci/run`` on a clean c
 sign-off run: ``ci: 11 passed, 0 failed`` in 2,254 s, the checks lane 2,099 s, the function lane
 2,020 s and the slice through global placement 2,120 s; ``mutant-proofs`` and ``mutant-proofs-case`` each 6 passed.
 On a clean clone of ``17970ac`` with the machine otherwise idle: ``ci: 11 passed, 0 failed`` in
-1,038 s, the checks lane 995 s.
+1,038 s, the checks lane 995 s. On a clean clone of ``85aadd8`` (the slave's mend and the skew
+swaps) at the lowest priority beside the partitions' sign-off runs: ``ci: 11 passed, 0 failed``
+in 1,162 s, the function lane (the top's bench, coverage and mutants) 867 s.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` on the same build (16:00 to 16:02, exit 0) wrote 61 files, 730 MB, to
+``build/handoff``: PIN ORDER PASS at every level, BIST MAP PASS (18 SRAMs to their collars and
+``BIST_RESULT`` bits) and SCAN MAP PASS.
 
 Not run
 -------
 
-Release 1.2 is not signed off. The hub fails port skew (above), so the top's sign-off, flat
-timing, ``make signoff-checks`` on the final netlists and ``make handoff`` were not run on
-release 1.2. The hub's clock branch of ``g_slice[2].g_channel[3]`` entry 7 needs a clock ECO
-on the routed hub (or a rebuilt tree) and a new sign-off run before the top can follow.
+Release 1.2 was not built by one ``make signoff`` from an empty folder. Its layouts come from the
+build of 2026-12-25 23:02 and the targets of 2026-12-26 named above, and its sign-off from the
+record runs, not release runs. With the hub's detailed route at 3 h 52 min a whole build would
+take about six hours. The sweep of ``hresetn`` pulses that gave the wait-state figures ran on a
+scratch copy of the bench, and the committed bench does not reach the slave's branch in which an
+access waits behind an earlier one in the pending registers.

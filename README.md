@@ -8,33 +8,35 @@ The top holds the AHB-Lite register port, the memory BIST controller and the pip
 It is implemented in ASAP7 at 900 MHz, with four copies of the slice partition, one hub
 partition and 18 SRAM macros, with scan and memory BIST.
 
-![Top layout: four slices along the south edge, the hub above them with its two staging SRAMs at the west end, the top's logic west of the hub and in the strip above the slices, and the keep-out at the north-east corner](runs/qos_top_layout.png)
+![Top layout: four slices along the south edge, the hub above them with its two staging SRAMs at the west end, the top's logic west of the hub and in the strip above the slices, and the keep-out at the north-east corner](runs/release_1_2_top.png)
 
-The picture is the routed top that the sign-off configuration names (variant `base` of
-2026-12-24, die 370.2 x 198.2 um), with the partitions' SRAMs, drawn by `flow/qos_top/image.py`
-(`make top-image TOP_VARIANT=base FLOW_VARIANT=base`); grey marks are the top's own cells and
+The picture is the routed top of release 1.2 that the sign-off configuration names (variant
+`base` of 2026-12-26, die 370.2 x 198.2 um), with the partitions' SRAMs, drawn by
+`flow/qos_top/image.py` (`make top-image TOP_VARIANT=base FLOW_VARIANT=base`); grey marks are the top's own cells and
 red its clock buffers, and the trunk runs down the gap west of the hub and along the station
 strip.
 
-**Release 1.2** is the RTL on `main` and is not yet signed off. It holds release 1.1's STATUS
-clear in `rtl/` itself and mends three faults of release 1.1 (runs: Release 1.2 from the RTL):
-a request passes its token test on the count updated in its cycle, min(count + rate,
-burst*256), so a domain with a request always waiting gets exactly its programmed rate; the
-configuration agent's read data is kept through `rst_n`, so a read that meets an `rst_n`
-assertion ends with ERROR or OKAY with the register's value; and `hresetn` enters one plain flop
-before the AHB-Lite slave's logic, so an asynchronous assertion can no longer queue a partly
-loaded access. Each mend has a test that fails on release 1.1's RTL and passes now: the bench's
-rate periods and bucket writes (in the `egress` run), its `rst_n` sweep of a register read (in
-`reset_clk`), and the reset entry check on the top's netlist (`make reset-entry`); the bench
-also checks the burst-0 request period in every request domain, which the slice's mutant draw
-showed was needed. Release 1.2 is laid out from the RTL by the flow, in one build folder from
-2026-12-25 23:02 (runs: Release 1.2 from the RTL): the slice reached GDS and **SIGNOFF PASS**
-(`signoff run signoff/qos_slice.toml --record`, 28 checks); the hub reached GDS and its swap ECO
-but its sign-off run fails one check, port skew at SS (62.3 ps against 55.55 ps, 67 registers
-behind the gated clocks of one VOQ queue); the top reached GDS on both partitions' views and
-has no sign-off run, since its levels check needs a passing hub run. Flat timing, the project's
-own checks on the final netlists and `make handoff` have not been run on release 1.2. Until
-they pass, release 1.1 is the signed-off release.
+**Release 1.2** is the RTL of commit `85aadd8` and is signed off from record runs of the
+sign-off command on one build folder (runs: Release 1.2 from the RTL). It holds release 1.1's
+STATUS clear in `rtl/` itself and mends three faults of release 1.1: a request passes its token
+test on the count updated in its cycle, min(count + rate, burst*256), so a domain with a request
+always waiting gets exactly its programmed rate; the configuration agent's read data is kept
+through `rst_n`, so a read that meets an `rst_n` assertion ends with ERROR or OKAY with the
+register's value; and `hresetn` enters one plain flop before the AHB-Lite slave's logic, so an
+asynchronous assertion can no longer queue a partly loaded access. An access queued at the edge
+that first samples `hresetn` low took its data from a master in reset and is withdrawn before
+launch, and the outputs show their reset values until that flop is high again. Each mend has a
+test that fails on the RTL before it and passes now: the bench's rate periods and bucket writes
+(in the `egress` run), its `rst_n` sweep of a register read (in `reset_clk`), the reset entry
+check on the top's netlist (`make reset-entry`), and three `hresetn` pulse checks in
+`reset_hclk`. The slice and hub were laid out from the RTL in the build from 2026-12-25 23:02,
+the hub's swap ECO (threshold swaps for port skew and hold, no wire changed) ran on 2026-12-26
+12:49, and the top was laid out from synthesis at 13:09 on both partitions' final views. The
+sign-off runs with `--record` on commit `85aadd8` give **SIGNOFF PASS** at `qos_slice` (28
+checks), `qos_hub` (28) and `qos_top` (29, levels among them), flat timing passes in every mode
+at SS and FF, the project's own checks pass on the final netlists (`make signoff-checks`), and
+`make handoff` wrote the hand-off views of release 1.2. Release 1.2 has not been built by one
+`make signoff` from an empty folder, as releases 1.0.1 and 1.1 were. The tag is `v1.2`.
 
 **Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
 and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
@@ -72,14 +74,22 @@ sign-off and flat timing figures (runs: Release 1.1 in one make).
 
 The die is 370.224 x 198.18 um (73,371 um2), as placed and routed at the top.
 
-Release 1.2, the RTL of commit `8b75307`, in the build of 2026-12-25 23:02 onward (runs:
-Release 1.2 from the RTL):
+Release 1.2, the RTL of commit `85aadd8`, in the build of 2026-12-25 23:02 onward, signed off
+by `signoff run ... --record` on that commit (runs: Release 1.2 from the RTL):
 
 | level | stage reached | sign-off |
 |---|---|---|
-| slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record` on the bench of `af324eb`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 |
-| hub | GDS of its swap ECO (variant `swap`: two launching flops from LVT to RVT for hold, no wire changed) on the base build, at four threads to placement and ten from the tree on; the detailed route ran again from global route at ten threads on 2026-12-26 and ended clean after ten passes in 3 h 52 min | **SIGNOFF FAIL** (`signoff run signoff/qos_hub.toml --record`, 27 of 28 checks passed, its rows not kept in `runs/signoff.csv`): port skew 62.3 ps at SS against 55.55 ps, 67 registers of `g_slice[2].g_channel[3]`'s VOQ entries 7 and 1 late; setup +19.4 ps, hold +2.2 ps, clock slew 31.1 ps at TT, IR 0.43%, DRC (36 of 174 windows), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
-| top | GDS, variant `base`, from synthesis at ten threads on both partitions' views (2026-12-26 10:03 to 11:04; the flow's own setup +42.2 ps) | not run: its levels check needs a passing hub run |
+| slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 |
+| hub | GDS of its swap ECO (variant `swap`: ten clock gates from RVT to LVT, one on to SLVT, for port skew and two launching flops from LVT to RVT for hold, no wire changed) on the base build, at four threads to placement and ten from the tree on; the detailed route ran again from global route at ten threads on 2026-12-26 and ended clean after ten passes in 3 h 52 min | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --record`, 28 checks): setup +17.7 ps, hold +3.1 ps, port skew 43.8 ps (62.3 ps before the clock gates' swaps), worst slew 310.5 ps, clock slew 31.1 ps at TT, IR 0.40% (0.43% on VSS), DRC (36 of 174 windows), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
+| top | GDS, variant `base`, from synthesis at ten threads on both partitions' final views (2026-12-26 13:09 to 14:05; detailed route 35 min, 4,027 markers after the first pass and none after the fourth) | **SIGNOFF PASS** (`signoff run signoff/qos_top.toml --record`, 29 checks, levels among them): setup +93.4 ps (`cluster2_req_valid` into `u_slice2`), hold +15.1 ps, worst slew 317.1 ps, port skew 8.5 ps, clock slew 35.5 ps at TT, IR 1.39% (1.26% on VSS), DRC (152 of 760 windows, 2,923 s), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
+
+Flat timing on the three sign-off runs' netlists and extraction (`make flat-timing` within `make
+signoff-checks`, 2026-12-26 15:25 to 15:55): setup +63.7 ps at SS from `cluster2_req_valid` into
+`u_slice2` and hold +3.1 ps at FF from the hub's `bist_write_q` to a staging SRAM's `wen_in`, in
+func and mbist; shift hold +36.8 ps at SS and +3.1 ps at FF. The same `make signoff-checks` gave
+RESET XCHECK PASS on the top's RTL, on the top's netlist with both partitions' and on each
+partition's, and SCAN SHIFT PASS, RESET ENTRY PASS, CHECK FLOORPLAN PASS and SCAN PORT PROOF PASS
+at every level.
 
 Releases 1.0.1 and 1.1 below were built from commit `2ccb558`, where `rtl/` held release
 1.0.1 and the ECO of release 1.1 ran on its routed partitions.
@@ -104,14 +114,18 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- Release 1.2 is not signed off. The hub's sign-off run fails port skew at SS: the gated
-  clock branches of VOQ entries 7 and 1 of `g_slice[2].g_channel[3]` arrive up to 62.3 ps after
-  the mean of the port registers, against 55.55 ps; the swap ECO does not touch the clock tree,
-  and no clock ECO was run. The top has no sign-off run, and flat timing, the scan shift, scan
-  port, reset and floorplan checks of `make signoff-checks` and `make handoff` have not been run
-  on its final netlists (see Status). The hub's detailed route took 3 h 52 min at ten threads
-  (1 h 39 min in release 1.0.1's build), with 13 markers left for three passes before the
-  router's stubborn-tile passes cleared them.
+- Release 1.2 is signed off from record runs on one build folder, not from one `make signoff`
+  from an empty folder as releases 1.0.1 and 1.1 were. The slice and hub were built by `make
+  signoff-slice-build` and `make signoff-hub-build` from 2026-12-25 23:02, the hub's detailed
+  route was run again from global route, and its swap ECO and views, the top's layout and the
+  sign-off runs followed on 2026-12-26 by their own targets. The hub's detailed route took
+  3 h 52 min at ten threads (1 h 39 min in release 1.0.1's build), with 13 markers left for
+  three passes before the router's stubborn-tile passes cleared them, so one whole `make signoff`
+  would now take about six hours.
+- The hub's port skew holds through threshold swaps of ten clock gates in its swap ECO (43.8 ps
+  against 55.55 ps); the tree builder's balance of gated branches, which put three gates of one
+  queue behind a delay buffer, was not changed. The flat hold figure at FF is +3.1 ps, on the
+  hub's path from `bist_write_q` to a staging SRAM's `wen_in`, less than release 1.0.1's +5.3 ps.
 - `hresetn` enters one plain flop, as `rst_n` does, with no second stage; an assertion inside
   that flop's setup window has one `hclk` period to resolve before the slave's logic reads it.
   The pin also reaches the AHB-Lite outputs through gates, a path timed as data from the pin's
@@ -127,7 +141,8 @@ same flow inputs at the same thread counts, stand for the release build.
 - The duplicates tool finds, in release 1.2's changes, the two modules of
   `tests/cases/reset_entry_case.v` (a case and its bad twin, alike on purpose), a netlist walk of
   `scripts/reset_entry.py` shaped like one in `scripts/netlist_graph.py`, and repeated setup
-  lines in the bench's new STATUS and rate checks; none was refactored.
+  lines in the bench's new STATUS and rate checks and in its two one-edge `hresetn` pulse cases
+(`tb/qos_tb.sv`, a wait state and an ERROR cycle, twelve lines alike); none was refactored.
 - Release 1.1 decodes the STATUS clear from the partitions' configuration pins, so the slice's
   worst setup path was a port path (+104.4 ps against +121.1 ps in release 1.0.1), and the
   new paths met hold only with hold buffers, which the ECO sized on the flow's extraction and
@@ -197,7 +212,8 @@ same flow inputs at the same thread counts, stand for the release build.
 
 Every figure names the run that made it. Figures of releases 1.0.1 and 1.1 come from their RTL
 (frozen at commit `60fb170`, with release 1.1's patches), and those marked release 1.2 from the
-RTL of commit `8b75307` in the build of 2026-12-25 23:02 onward; the testbench figures name the
+RTL of commit `85aadd8` in the build of 2026-12-25 23:02 onward, from its record runs of
+2026-12-26 (runs: Release 1.2 from the RTL); the testbench figures name the
 commit of the testbench. "Placed" figures use estimated parasitics and ideal clocks, and every figure that
 includes an SRAM rests on its typical-only model and is an estimate.
 
@@ -207,19 +223,19 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | cluster snoops per kcycle | at least 3960 | 4000 | same |
 | release latency | at most 10 cycles | 6 | same |
 | memory BIST pass | at most 12,000 cycles | 1,290 from `mbist_start` | `make sim` (bist run, checked exactly) |
-| setup at SS, slice | 0 ps | release 1.2 +77.2 ps (`signoff run signoff/qos_slice.toml --record`); release 1.0.1 +121.1 ps routed, every mode; release 1.1 +104.4 ps (`signoff run signoff/qos_slice_1_1.toml --release`) | `signoff run signoff/qos_slice.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
-| setup at SS, hub | 0 ps | +15.3 ps routed (swap ECO), and the same in release 1.1 | `signoff run signoff/qos_hub.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
-| setup at SS, top | 0 ps | +80.0 ps routed, with the partitions as timing views (worst `cluster2_req_valid` into `u_slice2`) | `signoff run signoff/qos_top.toml --release` in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
-| hold at FF | 0 ps | slice +6.1 ps, hub +3.9 ps (+1.1 ps at worst over every mode and corner), top +12.5 ps; release 1.1 slice +6.0 ps, hub and top the same | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
+| setup at SS, slice | 0 ps | release 1.2 +77.2 ps; release 1.0.1 +121.1 ps routed, every mode; release 1.1 +104.4 ps (`signoff run signoff/qos_slice_1_1.toml --release`) | release 1.2: `signoff run signoff/qos_slice.toml --record` on commit `85aadd8`, 2026-12-26 (runs: Release 1.2 from the RTL); earlier releases: the release build of `2ccb558` (runs: Release 1.1 in one make) |
+| setup at SS, hub | 0 ps | release 1.2 +17.7 ps routed (swap ECO); releases 1.0.1 and 1.1 +15.3 ps | release 1.2: `signoff run signoff/qos_hub.toml --record` on commit `85aadd8`, 2026-12-26 (runs: Release 1.2 from the RTL); earlier releases: the release build of `2ccb558` (runs: Release 1.1 in one make) |
+| setup at SS, top | 0 ps | release 1.2 +93.4 ps routed, with the partitions as timing views (worst `cluster2_req_valid` into `u_slice2`); releases 1.0.1 and 1.1 +80.0 ps | release 1.2: `signoff run signoff/qos_top.toml --record` on commit `85aadd8`, 2026-12-26 (runs: Release 1.2 from the RTL); earlier releases: the release build of `2ccb558` (runs: Release 1.1 in one make) |
+| hold at FF | 0 ps | release 1.2 slice +7.5 ps, hub +3.1 ps, top +15.1 ps (worst over every mode and corner); releases 1.0.1 and 1.1 slice +6.1 and +6.0 ps, hub +1.1 ps, top +12.5 ps | release 1.2: the record runs of each level on commit `85aadd8`, 2026-12-26; earlier releases: the release build of `2ccb558` (runs: Release 1.1 in one make) |
 | utilization, slice and hub | 52% | release 1.2 slice 51.61%, hub 51.90% placed (placed cells, taps and macros over the core, as the flow reports it) | floorplan check (`scripts/check_floorplan.tcl`) on the placed databases of the release 1.2 build; the slice's clock-tree database reads 56.12% and fails it |
 | SLVT share | at most 25% of cells | slice 10.4%, hub 11.3%, top 0% placed | same, and top placement |
 | scan chain length | at most 300 flops | slice 256, hub 267, top 181 | same |
-| cells as placed | about 112,000 in all (slice about 20,000 each, hub about 22,000, top about 10,000) | slice 34,844 each, hub 42,802, top 9,901: 192,079 in all, of which 155,475 are logic cells (buffers, taps, fill and ties aside: slice 29,162, hub 33,869, top 4,958); release 1.1 slice 34,856 each and hub 42,812 as placed, 192,137 in all | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) (placed_cells and logic_cells) |
+| cells as placed | about 112,000 in all (slice about 20,000 each, hub about 22,000, top about 10,000) | release 1.2: slice 34,875 each, hub 42,708, top 9,544: 191,752 in all, of which 154,937 are logic cells (buffers, taps, fill and ties aside: slice 29,102, hub 33,607, top 4,922); release 1.0.1 192,079 and release 1.1 192,137 in all | release 1.2: the record runs of each level on commit `85aadd8` (placed_cells and logic_cells); earlier releases: the release build of `2ccb558` (runs: Release 1.1 in one make) |
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
-| static IR drop | 1% per partition, 2% top | slice 0.26%, hub 0.53%, top 1.39% (VDD; 1.26% on VSS) | the release runs in the release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`, runs: Release 1.0.1 in one make) |
-| flat timing across levels | closes in every mode | passes in func, shift and mbist at SS and FF: setup +49.9 ps at SS (cluster inputs), hold +5.3 ps at FF (a scan link inside the hub) | `make flat-timing` within `make signoff` on the release runs' netlists and extraction of each release, release build of `2ccb558`, 2026-12-25 (runs: Release 1.1 in one make; the same figures in that of `51f1d51`) |
-| test coverage | 90% of lines and branches | 99.3% lines, 98.3% branches | `signoff run signoff/qos_top.toml --only bench,coverage,mutants` on commit 90acb20 |
-| mutants caught | 26 of 30, 14 of 20 control | top draw 28 of 30 and 19 of 20 with the BIST background test (`signoff run signoff/qos_top.toml --only mutants`), its three survivors proved equivalent (runs: Surviving mutants of the hub's and the top's draws); the slice's own draw 30 of 30 and 20 of 20 with the charged-level tests of the buckets run (`signoff run signoff/qos_slice.toml --only bench,coverage,mutants` on commit `544f483`); on release 1.2 the slice's draw 30 of 30 and 20 of 20 with the burst-0 period in every request domain (`signoff run signoff/qos_slice.toml --record` on the bench of `af324eb`; 29 of 30 before it, runs: Release 1.2 from the RTL), and the hub's 28 of 30 and 19 of 20 with the same three survivors (its failing run of 2026-12-26); the hub's own draw 28 of 30 and 19 of 20 (`signoff run signoff/qos_hub.toml --only mutants`, runs: The hub's mutant draw and five new tests) | same |
+| static IR drop | 1% per partition, 2% top | release 1.2 slice 0.28%, hub 0.43%, top 1.39% (the worse supply each); release 1.1 slice 0.26%, hub 0.53%, top 1.39% | release 1.2: the record runs of each level on commit `85aadd8`, 2026-12-26; release 1.1: the release build of `2ccb558` (runs: Release 1.1 in one make) |
+| flat timing across levels | closes in every mode | release 1.2 passes in func, shift and mbist at SS and FF: setup +63.7 ps at SS (cluster inputs), hold +3.1 ps at FF (the hub's `bist_write_q` to a staging SRAM); releases 1.0.1 and 1.1 setup +49.9 ps, hold +5.3 ps | release 1.2: `make flat-timing` within `make signoff-checks` on the record runs' netlists and extraction, 2026-12-26 (runs: Release 1.2 from the RTL); earlier releases: within `make signoff` in the release build of `2ccb558` (runs: Release 1.1 in one make) |
+| test coverage | 90% of lines and branches | release 1.2 top 100% of lines, 99.2% of branches (354 of 357); slice 100% and 99.3%, hub 100% and 99.2% | the record runs of each level on commit `85aadd8`, 2026-12-26 |
+| mutants caught | 26 of 30, 14 of 20 control | release 1.2: top draw 28 of 30 and 19 of 20 with the survivors 22, 29 and 94 as before (the command itself proved mutants 0 and 90 equivalent and set 8 aside under its assumptions), slice 30 of 30 and 20 of 20, hub 28 of 30 and 19 of 20 with the survivors 3, 5 and 92 as before; those six survivors have equivalence proofs (`make mutant-proofs`, in CI, passed on commit `85aadd8`; runs: Surviving mutants of the hub's and the top's draws) | the record runs of each level on commit `85aadd8`, 2026-12-26 (runs: Release 1.2 from the RTL) |
 
 ## Building
 
@@ -237,7 +253,7 @@ models only, Debian's `rumur` package.
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
 | `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2 has not yet been built by one invocation |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; at `2ccb558` it handed off release 1.1 (61 files) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; it handed off release 1.2 on 2026-12-26 (61 files, 730 MB, PIN ORDER PASS at every level, BIST MAP PASS and SCAN MAP PASS) and, at `2ccb558`, release 1.1 |
 
 ## Layout of the repository
 
