@@ -586,7 +586,9 @@ sign-off run: ``ci: 11 passed, 0 failed`` in 2,254 s, the checks lane 2,099 s, t
 On a clean clone of ``17970ac`` with the machine otherwise idle: ``ci: 11 passed, 0 failed`` in
 1,038 s, the checks lane 995 s. On a clean clone of ``85aadd8`` (the slave's mend and the skew
 swaps) at the lowest priority beside the partitions' sign-off runs: ``ci: 11 passed, 0 failed``
-in 1,162 s, the function lane (the top's bench, coverage and mutants) 867 s.
+in 1,162 s, the function lane (the top's bench, coverage and mutants) 867 s. On a clean clone of
+``2f3c3cf`` (the release 1.2 record) with an empty environment and the machine otherwise idle:
+``ci: 11 passed, 0 failed`` in 890 s, the checks lane 873 s and the function lane 781 s.
 
 Hand-off
 ~~~~~~~~

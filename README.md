@@ -246,7 +246,7 @@ models only, Debian's `rumur` package.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed"; "ci: 11 passed, 0 failed" in 1,038 s on a clean clone of `17970ac` with the machine otherwise idle, and in 2,254 s on one of `c370b36` at the lowest priority beside the hub's detailed route and the slice's sign-off run (the `top-29` proof's case searches 12 steps, 10 min 39 s alone; at 16 steps it took about 50 min) |
+| `make ci` | the test command: functional sign-off with mutants, the lock and design checks of the partitions, the slice through global placement, early sign-off of every level, the reset entry check on the synthesized netlists, the floorplan check and the project's own checks with their bad inputs, in four lanes side by side (at most 14 threads; each step's log in `build/ci_logs`), ending with a table of step times and "ci: N passed, N failed"; "ci: 11 passed, 0 failed" in 890 s on a clean clone of `2f3c3cf` with an empty environment and the machine otherwise idle, in 1,038 s on one of `17970ac`, and in 2,254 s on one of `c370b36` at the lowest priority beside the hub's detailed route and the slice's sign-off run (the `top-29` proof's case searches 12 steps, 10 min 39 s alone; at 16 steps it took about 50 min) |
 | `make sim` | the twelve testbench runs in Verilator |
 | `make reset-entry` | the reset entry check of a level's final netlist (`RESET_ENTRY_DESIGN`), with `-synth` on the top's synthesized netlist and `-case` on its bad input |
 | `make model` | the Murphi protocol models (outside CI) |
