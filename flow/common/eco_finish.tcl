@@ -71,43 +71,8 @@ foreach net [$block getNets] {
 set route_nets [dict keys $changed_nets]
 utl::info FLW 320 "ECO route: [llength $route_nets] nets without wires"
 
-# Nets named in a marker report (srcs: net:NAME, with the name's brackets escaped), special
-# nets left out; with a filter dict, only markers that name at least one net of it count.
-proc marker_nets {block report {filter {}}} {
-  set found {}
-  if {![file exists $report]} {
-    return $found
-  }
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      continue
-    }
-    set names {}
-    set relevant [expr {$filter eq {}}]
-    foreach source $sources {
-      if {![regexp {^net:(.*)$} $source -> name]} {
-        continue
-      }
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      lappend names [$net getName]
-      if {[dict exists $filter [$net getName]]} {
-        set relevant 1
-      }
-    }
-    if {$relevant} {
-      lappend found {*}$names
-    }
-  }
-  close $stream
-  return [lsort -unique $found]
-}
+# Marker reports: marker_nets, marker_sources and marker_object
+source [file join $::env(FLOW_COMMON) eco_markers.tcl]
 
 # Once a held round is clean and its wires are back, the router's checker reads the block round
 # that round's nets in tiles, and the nets of each marker between two nets that names one of
@@ -168,14 +133,12 @@ proc check_rerouted {block route_dir current round} {
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       set names {}
-      foreach source $sources {
-        if {![regexp {^net:(.*)$} $source -> name]} {
+      foreach pair [marker_sources $sources] {
+        lassign $pair kind name
+        if {$kind ne "net"} {
           continue
         }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
+        set net [marker_object $block net $name]
         if {$net ne "NULL"} {
           lappend names [$net getName]
         }

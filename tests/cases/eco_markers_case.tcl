@@ -83,6 +83,27 @@ foreach {name layer_rule shift patch kept_expected} [list rewritten "" 0 1 1 mov
   }
 }
 
+# A net whose name keeps escapes in the block, as a clock net inside a generate loop does, is
+# written so in a marker report. The marker must count against the ECO when that net is routed,
+# and marker_nets must name it for the next round.
+set escaped {clknet_0_g_domain\[0\].settings_clk}
+odb::dbNet_create $block $escaped
+lassign [eco_markers $block tests/cases/eco_markers_escaped.rpt [dict create $escaped 1]] own others
+set names [marker_nets $block tests/cases/eco_markers_escaped.rpt]
+puts "eco markers escaped: $own on the routed net, $others among untouched nets, nets named: $names"
+if {$own != 1 || $others != 0 || $names ne [lsort [list $escaped result]]} {
+  puts "ECO MARKERS CASE FAIL: the escaped net was not read from the report"
+  set failed 1
+}
+# A bus bit that the block keeps without escapes, written with them in the report; with data[0]
+# as the filter, only the short on it counts
+set names [marker_nets $block tests/cases/eco_markers_bad.rpt [dict create data\[0\] 1]]
+puts "eco markers bus bit: nets named: $names"
+if {$names ne [lsort [list data\[0\] result]]} {
+  puts "ECO MARKERS CASE FAIL: data\[0\] was not read from the report"
+  set failed 1
+}
+
 if {$failed} {
   exit 1
 }

@@ -132,12 +132,6 @@ same flow inputs at the same thread counts, stand for the release build.
   input budget to the outputs' budget. The reset entry check (`make reset-entry`) judges the
   netlist's structure only, for the reset ports it is given, with the partitions as black boxes
   at the top.
-- The ECO stage's held rounds take the nets named in a round's marker report by reading its
-  sources as a Tcl list, which drops the escapes that the block's names keep
-  (`clknet_0_g_domain\[0\].u_request_bucket.settings_clk`), so such a net is not found and is
-  skipped without a message. On a scratch ECO of release 1.2's slice with a marker report naming
-  one net with brackets and one without, only the second was found; splitting at spaces found
-  both. Not mended, since no ECO of release 1.2 routes a net (the hub's swap ECO changes none).
 - The duplicates tool finds, in release 1.2's changes, the two modules of
   `tests/cases/reset_entry_case.v` (a case and its bad twin, alike on purpose), a netlist walk of
   `scripts/reset_entry.py` shaped like one in `scripts/netlist_graph.py`, and repeated setup
@@ -174,9 +168,9 @@ same flow inputs at the same thread counts, stand for the release build.
 - Global route's estimate reads the slew of large and long nets lower than routing gives: the
   slice's 127-load select net rose 9% past the limit, and the top's long bus wires into
   `u_slice3` up to 25% past it, from coupling the estimate leaves out. The fix is margin, not a
-  better estimate: 20% in the partitions and 40% in the top. The hub's worst slew is 317.2 ps
-  against 320 and the top's 299.4 ps (runs: Slice slew and the top's long nets). No fanout
-  limit is set in the flow.
+  better estimate: 20% in the partitions and 40% in the top (runs: Slice slew and the top's long
+  nets). In release 1.2 the hub's worst slew is 310.5 ps and the top's 317.1 ps, against 320 ps
+  (runs: Release 1.2 from the RTL). No fanout limit is set in the flow.
 - The partitions' fast views put the hub's outputs 7 ps later than flat timing does, which hid
   a hold miss of -3.5 ps into a station in an earlier build. Traced on 2026-12-24 (runs: The
   partitions' fast views and hold at the top): `write_timing_model` keeps one value for each
@@ -185,12 +179,14 @@ same flow inputs at the same thread counts, stand for the release build.
   against flat timing were not traced. The top's flow derates the views' launch by 10% early
   instead of 5% for its hold repair only; the top's sign-off keeps 5%, so its hold on paths
   launched in a partition reads up to about 7 ps optimistic, and flat timing is the figure that
-  holds (+5.3 ps at FF, the least of any mode).
+  holds: in release 1.2, +3.1 ps at FF, the least of any mode, from the hub's `bist_write_q` to a
+  staging SRAM's `wen_in` (runs: Release 1.2 from the RTL).
 - Flat timing counts the port budgets from the top's own registers, as the top's sign-off run
   does; counted from all registers of the flat netlist (the SDC's mean there) they would move
   73 ps earlier at SS and 43.5 ps at FF (runs: Flat timing on the top with the clock trunk).
-  The cluster inputs keep the least setup room in flat timing, +49.9 ps at SS, which the slice
-  earns by repairing them against 630 ps in its flow where the specification gives 530 ps.
+  The cluster inputs keep the least setup room in flat timing, +63.7 ps at SS in release 1.2
+  (runs: Release 1.2 from the RTL), which the slice earns by repairing them against 630 ps in its
+  flow where the specification gives 530 ps.
 - The duplicates tool finds, in this build's changes, the new filter of scan chain heads in
   `flow/common/check_place.tcl` repeating the shape of the clock-gate filter beside it, and the
   buffer clones of `flow/common/split_leaves.tcl` repeating the SRAM leaf buffer of
