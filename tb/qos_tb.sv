@@ -2277,6 +2277,45 @@ module qos_tb;
     check_credits_home("reset_clk");
   endtask
 
+  // One address phase, after the previous access ends unless told otherwise
+  task automatic ahb_address_phase(logic [31:0] address, bit write, bit wait_ready = 1);
+    @(negedge hclk);
+    while (wait_ready && !ahb_hreadyout)
+      @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  endtask
+
+  // One-edge hresetn in a read's wait state or first ERROR cycle, with IDLE to
+  // the selected slave from the fall of the pin
+  task automatic pulse_inside_read(logic [31:0] address, string name, bit error, logic [31:0] idle_address);
+    string where = error ? "the first ERROR cycle" : "a wait state";
+    ahb_address_phase(address, 0);
+    if (!error && ahb_hreadyout)
+      fail({name, " took no wait state"});
+    if (error && (ahb_hreadyout || !ahb_hresp))
+      fail({name, " did not start its ERROR"});
+    if (!error)
+      @(negedge hclk);
+    #0.3;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = idle_address;
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    #(hclk_period / 2.0 - 0.2);
+    if (!ahb_hreadyout || ahb_hresp)
+      fail($sformatf("IDLE after a one-edge hresetn in %s: hreadyout %0d hresp %0d", where, ahb_hreadyout, ahb_hresp));
+    ahb_hsel = 1'b0;
+  endtask
+
   // hresetn pulses inside one access
   // Each fall comes a little after the falling edge, and from then on the
   // master drives IDLE and the reset value of its data register, as an
@@ -2287,16 +2326,7 @@ module qos_tb;
 
     // write whose first data-phase cycle ends with hresetn low is dropped
     ahb_write(address, bucket_value(0, 37, 12'h037));
-    @(negedge hclk);
-    while (!ahb_hreadyout)
-      @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = 1'b1;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
+    ahb_address_phase(address, 1);
     ahb_hwdata = bucket_value(0, 73, 12'h073);
     #0.3;
     hresetn = 1'b0;
@@ -2309,59 +2339,98 @@ module qos_tb;
     ahb_write(address, bucket_value(0, 73, 12'h073));
     ahb_check(address, bucket_value(0, 73, 12'h073));
 
-    // one-edge pulse in a wait state, then IDLE to a selected slave
-    @(negedge hclk);
-    while (!ahb_hreadyout)
-      @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_haddr = 32'h500C;
-    ahb_htrans = 2'b10;
-    ahb_hwrite = 1'b0;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    if (ahb_hreadyout)
-      fail("DOMAINS read took no wait state");
-    @(negedge hclk);
-    #0.3;
-    hresetn = 1'b0;
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
-    @(posedge hclk);
-    #0.3;
-    hresetn = 1'b1;
-    @(negedge hclk);
-    #(hclk_period / 2.0 - 0.2);
-    if (!ahb_hreadyout || ahb_hresp)
-      fail($sformatf("IDLE after a one-edge hresetn in a wait state: hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
-    ahb_hsel = 1'b0;
+    // one-edge pulses in a wait state and in the first ERROR cycle
+    pulse_inside_read(32'h500C, "DOMAINS read", 0, address);
     ahb_check(32'h500C, domains);
+    pulse_inside_read(32'h6000, "read of 6000", 1, address);
+    ahb_check(address, bucket_value(0, 73, 12'h073));
+  endtask
 
-    // one-edge pulse in the first ERROR cycle
-    @(negedge hclk);
-    while (!ahb_hreadyout)
-      @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_haddr = 32'h6000;
-    ahb_htrans = 2'b10;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    if (ahb_hreadyout || !ahb_hresp)
-      fail("read of 6000 did not start its ERROR");
+  // New access while a write from before an earlier hresetn still waits
+  // Write X is handed to the crossing and abandoned by a one-edge hresetn
+  // delay + 1 edges later. Write A, taken right after it, waits behind X and is
+  // abandoned by a second one-edge pulse at the edge after its hand-off. So B's
+  // address phase, right after that, meets A still waiting to be launched.
+  task automatic check_access_behind_waiting(int delay, bit write);
+    logic [31:0] launched_address = bucket_address(2, 5, 0);
+    logic [31:0] waiting_address = bucket_address(2, 6, 0);
+    logic [31:0] new_address = bucket_address(2, 7, 0);
+    logic [31:0] launched_value = bucket_value(0, 50 + delay, 12'h500 + delay);
+    logic [31:0] waiting_value = bucket_value(0, 60 + delay, 12'h600 + delay);
+    logic [31:0] new_value = bucket_value(0, 70 + delay, 12'h700 + delay);
+    logic [31:0] addresses [3];
+    logic [31:0] expected [3];
+    logic [31:0] value;
+    int waits;
+    string what;
+    if (write)
+      what = "write B";
+    else
+      what = "read B of A's register";
+    what = $sformatf("%s behind waiting write A (first hresetn %0d edges after X's hand-off)", what, delay + 1);
+
+    ahb_write(waiting_address, bucket_value(0, 1, 12'h001));
+    ahb_write(new_address, bucket_value(0, 2, 12'h002));
+
+    // write X, then a one-edge pulse
+    ahb_address_phase(launched_address, 1);
+    ahb_haddr = {$urandom};
+    ahb_hwdata = launched_value;
+    repeat (delay + 1) @(negedge hclk);
     #0.3;
     hresetn = 1'b0;
-    ahb_hsel = 1'b1;
-    ahb_haddr = address;
+    ahb_hwdata = 32'h0BAD_0BAD;
     @(posedge hclk);
     #0.3;
     hresetn = 1'b1;
+
+    // write A in the first cycle, then a pulse at the edge after its hand-off
+    ahb_address_phase(waiting_address, 1, 0);
+    ahb_haddr = {$urandom};
+    ahb_hwdata = waiting_value;
     @(negedge hclk);
-    #(hclk_period / 2.0 - 0.2);
-    if (!ahb_hreadyout || ahb_hresp)
-      fail($sformatf("IDLE after a one-edge hresetn in the first ERROR cycle: hreadyout %0d hresp %0d", ahb_hreadyout, ahb_hresp));
-    ahb_hsel = 1'b0;
-    ahb_check(address, bucket_value(0, 73, 12'h073));
+    #0.3;
+    hresetn = 1'b0;
+    ahb_hwdata = 32'h0BAD_0BAD;
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+
+    // access B in the first cycle
+    @(negedge hclk);
+    if (write)
+      ahb_transfer(1, new_address, new_value, 3'b010, 2'b10, 1);
+    else
+      ahb_transfer(0, waiting_address, {$urandom}, 3'b010, 2'b10, 1);
+    waits = last_waits;
+    $display("%s: %0d wait states, hresp %0d", what, waits, last_error);
+    if (last_aborted || last_error)
+      fail($sformatf("%s did not end with OKAY", what));
+    if (waits < 13 || waits > 18)
+      fail($sformatf("%s took %0d wait states, expected 13 to 18", what, waits));
+    if (!write && !last_error && last_read !== waiting_value)
+      fail($sformatf("%s returned %h, expected A's %h", what, last_read, waiting_value));
+
+    // every write once, and none replayed over a later one
+    addresses[0] = launched_address;
+    addresses[1] = waiting_address;
+    addresses[2] = new_address;
+    expected[0] = launched_value;
+    expected[1] = waiting_value;
+    expected[2] = write ? new_value : bucket_value(0, 2, 12'h002);
+    for (int r = 0; r < 3; r++) begin
+      ahb_read(addresses[r], value);
+      if (value !== expected[r])
+        fail($sformatf("%s: register %h reads %h, expected %h", what, addresses[r], value, expected[r]));
+    end
+    ahb_write(waiting_address, bucket_value(0, 3, 12'h003));
+    ahb_write(new_address, bucket_value(0, 4, 12'h004));
+    ahb_read(waiting_address, value);
+    if (value !== bucket_value(0, 3, 12'h003))
+      fail($sformatf("%s: register %h reads %h after a later write of %h", what, waiting_address, value, bucket_value(0, 3, 12'h003)));
+    ahb_read(new_address, value);
+    if (value !== bucket_value(0, 4, 12'h004))
+      fail($sformatf("%s: register %h reads %h after a later write of %h", what, new_address, value, bucket_value(0, 4, 12'h004)));
   endtask
 
   // hresetn alone during a write and during a read
@@ -2427,6 +2496,13 @@ module qos_tb;
     end
 
     check_hresetn_pulses();
+
+    lock_hclk();
+    for (int delay = 0; delay < 4; delay++) begin
+      check_access_behind_waiting(delay, 0);
+      check_access_behind_waiting(delay, 1);
+    end
+    hclk_period = 3.333;
 
     tick(20);
     stop_traffic();
