@@ -468,6 +468,15 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 152 of 760 windows)
      - 1,318.8 (sign-off, the top's own cells)
      - Release 1.2 from the RTL
+   * - slice, release 1.2 in one make from a clean clone of ``eafb2f7`` (2026-12-26)
+     - final (GDS), SIGNOFF PASS (release run)
+     - +77.2 (sign-off, SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off, 36 of 117 windows)
+     - 4,784.8 (sign-off)
+     - Release 1.2 in one make
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the
@@ -482,5 +491,6 @@ wires with their patches, budgets read again, and the top's slew pin*, *Slice sl
 top's long nets*, *The partitions' fast views and hold at the top*, *Release 1.0*, *Release 1.0.1 in one
 make*, *ECO with a new cell on the routed hub*, *Route cost of an ECO*, *Release 1.1 as an
 ECO*, *Release 1.1 in one make* (release 1.0.1 and 1.1 from an empty folder, with their
-sign-off, checks and hand-off) and *Release 1.2 from the RTL* (four RTL mends, their tests
-before and after, the new layout, the hub's skew swaps and the sign-off of every level).
+sign-off, checks and hand-off), *Release 1.2 from the RTL* (four RTL mends, their tests
+before and after, the new layout, the hub's skew swaps and the sign-off of every level) and
+*Release 1.2 in one make* (release 1.2 from an empty folder by one ``make signoff``).

@@ -16,27 +16,36 @@ The picture is the routed top of release 1.2 that the sign-off configuration nam
 red its clock buffers, and the trunk runs down the gap west of the hub and along the station
 strip.
 
-**Release 1.2** is the RTL of commit `85aadd8` and is signed off from record runs of the
-sign-off command on one build folder (runs: Release 1.2 from the RTL). It holds release 1.1's
-STATUS clear in `rtl/` itself and mends three faults of release 1.1: a request passes its token
-test on the count updated in its cycle, min(count + rate, burst*256), so a domain with a request
-always waiting gets exactly its programmed rate; the configuration agent's read data is kept
-through `rst_n`, so a read that meets an `rst_n` assertion ends with ERROR or OKAY with the
-register's value; and `hresetn` enters one plain flop before the AHB-Lite slave's logic, so an
-asynchronous assertion can no longer queue a partly loaded access. An access queued at the edge
-that first samples `hresetn` low took its data from a master in reset and is withdrawn before
-launch, and the outputs show their reset values until that flop is high again. Each mend has a
-test that fails on the RTL before it and passes now: the bench's rate periods and bucket writes
-(in the `egress` run), its `rst_n` sweep of a register read (in `reset_clk`), the reset entry
-check on the top's netlist (`make reset-entry`), and three `hresetn` pulse checks in
-`reset_hclk`. The slice and hub were laid out from the RTL in the build from 2026-12-25 23:02,
-the hub's swap ECO (threshold swaps for port skew and hold, no wire changed) ran on 2026-12-26
-12:49, and the top was laid out from synthesis at 13:09 on both partitions' final views. The
-sign-off runs with `--record` on commit `85aadd8` give **SIGNOFF PASS** at `qos_slice` (28
-checks), `qos_hub` (28) and `qos_top` (29, levels among them), flat timing passes in every mode
-at SS and FF, the project's own checks pass on the final netlists (`make signoff-checks`), and
-`make handoff` wrote the hand-off views of release 1.2. Release 1.2 has not been built by one
-`make signoff` from an empty folder, as releases 1.0.1 and 1.1 were. The tag is `v1.2`.
+**Release 1.2** is the RTL of commit `85aadd8`. Its tag `v1.2` is commit `eafb2f7`, which adds
+only the release's documents and run records. It holds release 1.1's STATUS clear in `rtl/`
+itself and mends three faults of release 1.1: a request passes its token test on the count
+updated in its cycle, min(count + rate, burst*256), so a domain with a request always waiting
+gets exactly its programmed rate; the configuration agent's read data is kept through `rst_n`,
+so a read that meets an `rst_n` assertion ends with ERROR or OKAY with the register's value;
+and `hresetn` enters one plain flop before the AHB-Lite slave's logic, so an asynchronous
+assertion can no longer queue a partly loaded access. An access queued at the edge that first
+samples `hresetn` low took its data from a master in reset and is withdrawn before launch, and
+the outputs show their reset values until that flop is high again. Each mend has a test that
+fails on the RTL before it and passes now: the bench's rate periods and bucket writes (in the
+`egress` run), its `rst_n` sweep of a register read (in `reset_clk`), the reset entry check on
+the top's netlist (`make reset-entry`), and three `hresetn` pulse checks in `reset_hclk`.
+Commits after `v1.2` add a `reset_hclk` check of an access that waits behind one still pending
+from before an `hresetn` pulse, and mend the ECO stage's reading of marker reports, which no build
+of release 1.2 runs; the RTL and the layout flow are those of the release.
+
+**Release 1.2 is not signed off.** The design is signed off when one `make signoff` from a clean
+checkout gives SIGNOFF PASS at every level and the project's checks pass, and no such run of
+release 1.2 has ended. What stands is a set of record runs on one build folder, whose stages ran
+by their own targets: the sign-off command with `--record` on commit `85aadd8` gives **SIGNOFF
+PASS** at `qos_slice` (28 checks), `qos_hub` (28) and `qos_top` (29, levels among them), flat
+timing passes in every mode at SS and FF and the project's own checks pass on those runs'
+netlists (`make signoff-checks`), and `make handoff` wrote the hand-off views from that folder
+(runs: Release 1.2 from the RTL). One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+`eafb2f7` with an empty build folder, started 2026-12-26 16:52, reproduced the record build's
+partitions stage by stage (the slice's and the hub's final DEF and netlists byte for byte) and
+gave SIGNOFF PASS at `qos_slice` with every figure of the record run; at the time of its record
+(22:10) the hub's swap ECO, the top, the other sign-off runs, the checks and the hand-off had not
+run in it (runs: Release 1.2 in one make).
 
 **Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
 and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
@@ -74,13 +83,13 @@ sign-off and flat timing figures (runs: Release 1.1 in one make).
 
 The die is 370.224 x 198.18 um (73,371 um2), as placed and routed at the top.
 
-Release 1.2, the RTL of commit `85aadd8`, in the build of 2026-12-25 23:02 onward, signed off
-by `signoff run ... --record` on that commit (runs: Release 1.2 from the RTL):
+Release 1.2, the RTL of commit `85aadd8`, in one build folder from 2026-12-25 23:02 onward,
+by the record runs `signoff run ... --record` on that commit (runs: Release 1.2 from the RTL):
 
 | level | stage reached | sign-off |
 |---|---|---|
 | slice | GDS, variant `base`, from synthesis at four threads | **SIGNOFF PASS** (`signoff run signoff/qos_slice.toml --record`, 28 checks, the record check not applicable in a recording run): setup +77.2 ps (`u_config.address_q[3]` to `g_domain[7].u_queue.eligible`, a bucket write), hold +7.5 ps, worst slew 254.4 ps, port skew 17.4 ps, clock slew 21.5 ps at TT, IR 0.28% (0.26% on VSS), DRC (36 of 117 windows), LVS, bench, coverage 100% of lines and 99.3% of branches, mutants 30 of 30 and 20 of 20 |
-| hub | GDS of its swap ECO (variant `swap`: ten clock gates from RVT to LVT, one on to SLVT, for port skew and two launching flops from LVT to RVT for hold, no wire changed) on the base build, at four threads to placement and ten from the tree on; the detailed route ran again from global route at ten threads on 2026-12-26 and ended clean after ten passes in 3 h 52 min | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --record`, 28 checks): setup +17.7 ps, hold +3.1 ps, port skew 43.8 ps (62.3 ps before the clock gates' swaps), worst slew 310.5 ps, clock slew 31.1 ps at TT, IR 0.40% (0.43% on VSS), DRC (36 of 174 windows), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
+| hub | GDS of its swap ECO (variant `swap`: ten clock gates from RVT to LVT, one on to SLVT, for port skew and two launching flops from LVT to RVT for hold, no wire changed) on the base build, at four threads to placement and ten from the tree on (detailed route 3 h 52 min, clean after ten passes) | **SIGNOFF PASS** (`signoff run signoff/qos_hub.toml --record`, 28 checks): setup +17.7 ps, hold +3.1 ps, port skew 43.8 ps (62.3 ps before the clock gates' swaps), worst slew 310.5 ps, clock slew 31.1 ps at TT, IR 0.40% (0.43% on VSS), DRC (36 of 174 windows), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
 | top | GDS, variant `base`, from synthesis at ten threads on both partitions' final views (2026-12-26 13:09 to 14:05; detailed route 35 min, 4,027 markers after the first pass and none after the fourth) | **SIGNOFF PASS** (`signoff run signoff/qos_top.toml --record`, 29 checks, levels among them): setup +93.4 ps (`cluster2_req_valid` into `u_slice2`), hold +15.1 ps, worst slew 317.1 ps, port skew 8.5 ps, clock slew 35.5 ps at TT, IR 1.39% (1.26% on VSS), DRC (152 of 760 windows, 2,923 s), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
 
 Flat timing on the three sign-off runs' netlists and extraction (`make flat-timing` within `make
@@ -114,14 +123,11 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- Release 1.2 is signed off from record runs on one build folder, not from one `make signoff`
-  from an empty folder as releases 1.0.1 and 1.1 were. The slice and hub were built by `make
-  signoff-slice-build` and `make signoff-hub-build` from 2026-12-25 23:02, the hub's detailed
-  route was run again from global route, and its swap ECO and views, the top's layout and the
-  sign-off runs followed on 2026-12-26 by their own targets. The hub's detailed route took
-  3 h 52 min at ten threads (1 h 39 min in release 1.0.1's build), with 13 markers left for
-  three passes before the router's stubborn-tile passes cleared them, so one whole `make signoff`
-  would now take about six hours.
+- Release 1.2 is not signed off (see above). Its detailed routes are the longest stages: 3 h 52
+  min for the hub at ten threads alone and 4 h 18 min beside other runs (1 h 39 min in release
+  1.0.1's build), and 1 h 51 min to 2 h 13 min for the slice at four, from 21,703 and 9,391
+  markers after the first pass, so one `make signoff` takes about seven hours (an estimate from
+  the stage times). The cause of the slower routes was not traced.
 - The hub's port skew holds through threshold swaps of ten clock gates in its swap ECO (43.8 ps
   against 55.55 ps); the tree builder's balance of gated branches, which put three gates of one
   queue behind a delay buffer, was not changed. The flat hold figure at FF is +3.1 ps, on the
@@ -135,8 +141,7 @@ same flow inputs at the same thread counts, stand for the release build.
 - The duplicates tool finds, in release 1.2's changes, the two modules of
   `tests/cases/reset_entry_case.v` (a case and its bad twin, alike on purpose), a netlist walk of
   `scripts/reset_entry.py` shaped like one in `scripts/netlist_graph.py`, and repeated setup
-  lines in the bench's new STATUS and rate checks and in its two one-edge `hresetn` pulse cases
-(`tb/qos_tb.sv`, a wait state and an ERROR cycle, twelve lines alike); none was refactored.
+  lines in the bench's new STATUS and rate checks (`tb/qos_tb.sv`); none was refactored.
 - Release 1.1 decodes the STATUS clear from the partitions' configuration pins, so the slice's
   worst setup path was a port path (+104.4 ps against +121.1 ps in release 1.0.1), and the
   new paths met hold only with hold buffers, which the ECO sized on the flow's extraction and
@@ -230,7 +235,7 @@ includes an SRAM rests on its typical-only model and is an estimate.
 | channels and gaps | at most 12 um | 11.08 um | top placement, floorplan check |
 | static IR drop | 1% per partition, 2% top | release 1.2 slice 0.28%, hub 0.43%, top 1.39% (the worse supply each); release 1.1 slice 0.26%, hub 0.53%, top 1.39% | release 1.2: the record runs of each level on commit `85aadd8`, 2026-12-26; release 1.1: the release build of `2ccb558` (runs: Release 1.1 in one make) |
 | flat timing across levels | closes in every mode | release 1.2 passes in func, shift and mbist at SS and FF: setup +63.7 ps at SS (cluster inputs), hold +3.1 ps at FF (the hub's `bist_write_q` to a staging SRAM); releases 1.0.1 and 1.1 setup +49.9 ps, hold +5.3 ps | release 1.2: `make flat-timing` within `make signoff-checks` on the record runs' netlists and extraction, 2026-12-26 (runs: Release 1.2 from the RTL); earlier releases: within `make signoff` in the release build of `2ccb558` (runs: Release 1.1 in one make) |
-| test coverage | 90% of lines and branches | release 1.2 top 100% of lines, 99.2% of branches (354 of 357); slice 100% and 99.3%, hub 100% and 99.2% | the record runs of each level on commit `85aadd8`, 2026-12-26 |
+| test coverage | 90% of lines and branches | release 1.2 top 100% of lines, 99.2% of branches (354 of 357); slice 100% and 99.3%, hub 100% and 99.2%; the bench of commit `c3070bb`, after the release, reaches 355 of 357 branches at the top (99.4%), the slave's access behind a pending one among them, with the hub's `qos_hub_staging.v:201` and the slice's `qos_token_bucket.v:83` still missed | release 1.2: the record runs of each level on commit `85aadd8`, 2026-12-26; `c3070bb`: the function lane of `make ci` on a clean clone, 2026-12-26 |
 | mutants caught | 26 of 30, 14 of 20 control | release 1.2: top draw 28 of 30 and 19 of 20 with the survivors 22, 29 and 94 as before (the command itself proved mutants 0 and 90 equivalent and set 8 aside under its assumptions), slice 30 of 30 and 20 of 20, hub 28 of 30 and 19 of 20 with the survivors 3, 5 and 92 as before; those six survivors have equivalence proofs (`make mutant-proofs`, in CI, passed on commit `85aadd8`; runs: Surviving mutants of the hub's and the top's draws) | the record runs of each level on commit `85aadd8`, 2026-12-26 (runs: Release 1.2 from the RTL) |
 
 ## Building
@@ -248,7 +253,7 @@ models only, Debian's `rumur` package.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
-| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2 has not yet been built by one invocation |
+| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2's invocation at `eafb2f7` spent 5 h 13 min to the hub's routed base, its hub detailed route alone 4 h 18 min (runs: Release 1.2 in one make) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; it handed off release 1.2 on 2026-12-26 (61 files, 730 MB, PIN ORDER PASS at every level, BIST MAP PASS and SCAN MAP PASS) and, at `2ccb558`, release 1.1 |
 
 ## Layout of the repository
