@@ -477,6 +477,15 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 36 of 117 windows)
      - 4,784.8 (sign-off)
      - Release 1.2 in one make
+   * - hub, release 1.2 in one make from a clean clone of ``eafb2f7``, swap ECO (2026-12-26)
+     - final (GDS), SIGNOFF PASS (release run), port skew 43.8 ps
+     - +17.7 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, worst corner)
+     - 0
+     - 0 (sign-off, 36 of 174 windows)
+     - 8,476.7 (sign-off)
+     - Release 1.2 in one make
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the

@@ -4,10 +4,10 @@ Release 1.2 in one make
 The build is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``eafb2f7``
 (tag ``v1.2``) with ``build`` linked to a new, empty folder under ``/var/cache``, started
 2026-12-26 16:52:49 on 15 cores and 47 GB. It makes the release's sign-off runs release runs,
-as for releases 1.0.1 and 1.1. At 22:10, when this record was
-written, the make had built both partitions to GDS and given SIGNOFF PASS at the slice, and was
-running the hub's swap ECO. The hub's and the top's sign-off runs, the top's layout, the
-project's checks and ``make handoff`` had not yet run in this build.
+as for releases 1.0.1 and 1.1. At 23:30, when this record was
+last written, the make had built both partitions and the top to GDS, given SIGNOFF PASS at the
+slice and the hub, and was running the top's sign-off. The project's checks and ``make
+handoff`` had not yet run in this build.
 
 The record runs of release 1.2 (runs: *Release 1.2 from the RTL*) came from stages run by their
 own targets in another build folder. This build is the same flow from the same commit at the
@@ -17,7 +17,8 @@ Stage times
 -----------
 
 From the flow's logs of this build (wall time). The partitions ran side by side, the slice at
-four threads and the hub at four to placement and ten from the tree on.
+four threads and the hub at four to placement and ten from the tree on, and the top at ten on
+the partitions' views once both had them.
 
 .. list-table::
    :header-rows: 1
@@ -33,13 +34,19 @@ four threads and the hub at four to placement and ten from the tree on.
      - 17:25 to 19:16, 1 h 50 min 39 s (9,391 markers after the first pass, 914 after the
        second, none after the last)
      - 19:16 to 19:23, GDS, report and the three timing views
+   * - top
+     - 22:25 to 22:36, 11 min
+     - 22:36 to 22:41, 6 min
+     - 22:41 to 23:15, 33 min 21 s at ten threads (4,027, 305, 175 and 0 markers)
+     - 23:15 to 23:19
    * - hub
      - 16:52 to 17:15, 23 min
      - 17:15 to 17:38, 23 min
      - 17:38 to 21:56, 4 h 17 min 38 s at ten threads (21,703 markers after the first
        pass, 13 after the fifth to seventh, none after the tenth)
-     - 21:56 to 22:05, fill, GDS and report; then the extraction of the base
-       database by the sign-off command and the swap ECO
+     - 21:56 to 22:05, fill, GDS and report; then the base's extraction by the sign-off
+       command, the swap ECO (22:09 to 22:22: 11 skew swaps on 10 clock gates and 2 hold swaps,
+       no wire changed) and the three timing views by 22:25
 
 The hub's detailed route ran beside the slice's route and sign-off run, a testbench build and a
 run of ``make ci`` at the lowest priority, and its first three passes took 45, 76 and 61 minutes
@@ -55,13 +62,16 @@ the flow's metrics files from global placement to global route (``3_3_place_gp``
 ``5_1_grt``) equals the record build's at both partitions, and the slice's final DEF, netlist
 and SDC are byte for byte the record build's (``cmp``). The hub's base DEF, netlist and SDC after
 detailed routing are also byte for byte the record build's, and its router's marker counts
-after each of the ten passes were the record build's.
+after each of the ten passes were the record build's. The swap ECO made the record build's
+11 skew swaps and 2 hold swaps, and the hub's swap DEF, netlist and SDC and all eight timing
+views and abstracts of both partitions (LEF and the fast, typical and slow Liberty) are byte for
+byte the record build's. So are the top's final DEF, netlist and SDC.
 
 Sign-off
 --------
 
 Each level's run is ``signoff run signoff/NAME.toml --release``, without ``--record``, within
-the make. By 22:10 the slice's had ended.
+the make. By 23:30 the slice's and the hub's had ended.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +87,12 @@ the make. By 22:10 the slice's had ended.
      - +7.5 ps
      - every figure of the report equal, bench and runtimes aside; record check passed (30
        of 30 items)
+   * - qos_hub (swap)
+     - SIGNOFF PASS, 29 checks, lock and record among them (22:25 to 23:08)
+     - +17.7 ps
+     - +3.1 ps
+     - every figure of the report equal, bench and runtimes aside (port skew 43.8 ps, worst
+       slew 310.5 ps, IR 0.43%); record check passed
 
 The slice's run counts 28 checks, not 29 as in release 1.1's release runs, because its lock
 check found no locked copy of the limits where the clone lay and was marked not applicable.
@@ -87,6 +103,6 @@ after that and compare the lock themselves.
 Not run
 -------
 
-By 22:10 the hub's swap ECO and views, the top's layout, the sign-off runs of the hub and the
-top, ``make signoff-checks`` and ``make handoff`` had not run in this build. Release 1.2 stays
+By 23:30 the top's sign-off run was under way, and ``make signoff-checks`` and ``make
+handoff`` had not run in this build. Release 1.2 stays
 not signed off until they have run and passed.

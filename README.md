@@ -41,11 +41,11 @@ PASS** at `qos_slice` (28 checks), `qos_hub` (28) and `qos_top` (29, levels amon
 timing passes in every mode at SS and FF and the project's own checks pass on those runs'
 netlists (`make signoff-checks`), and `make handoff` wrote the hand-off views from that folder
 (runs: Release 1.2 from the RTL). One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-`eafb2f7` with an empty build folder, started 2026-12-26 16:52, reproduced the record build's
-partitions stage by stage (the slice's and the hub's final DEF and netlists byte for byte) and
-gave SIGNOFF PASS at `qos_slice` with every figure of the record run; at the time of its record
-(22:10) the hub's swap ECO, the top, the other sign-off runs, the checks and the hand-off had not
-run in it (runs: Release 1.2 in one make).
+`eafb2f7` with an empty build folder, started 2026-12-26 16:52, reproduced the record build
+stage by stage (every level's final DEF and netlist and the partitions' views byte for byte) and
+gave SIGNOFF PASS at `qos_slice` and `qos_hub` with every figure of the record runs; at the time
+of its record (23:30) the top's sign-off run was under way and the checks and the hand-off had
+not run in it (runs: Release 1.2 in one make).
 
 **Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
 and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
@@ -253,7 +253,7 @@ models only, Debian's `rumur` package.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
-| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2's invocation at `eafb2f7` spent 5 h 13 min to the hub's routed base, its hub detailed route alone 4 h 18 min (runs: Release 1.2 in one make) |
+| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2's invocation at `eafb2f7` reached the top's GDS after 6 h 26 min, its hub detailed route alone 4 h 18 min (runs: Release 1.2 in one make) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; it handed off release 1.2 on 2026-12-26 (61 files, 730 MB, PIN ORDER PASS at every level, BIST MAP PASS and SCAN MAP PASS) and, at `2ccb558`, release 1.1 |
 
 ## Layout of the repository
