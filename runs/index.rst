@@ -486,6 +486,15 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 36 of 174 windows)
      - 8,476.7 (sign-off)
      - Release 1.2 in one make
+   * - top, release 1.2 in one make from a clean clone of ``eafb2f7`` (2026-12-26)
+     - final (GDS), SIGNOFF PASS (release run)
+     - +93.4 (sign-off, SS)
+     - 0
+     - +15.1 (sign-off, worst corner)
+     - -
+     - 0 (sign-off, 152 of 760 windows)
+     - 1,318.8 (sign-off, the top's own cells)
+     - Release 1.2 in one make
 
 Other records: *First synthesis and the choice of DOMAINS* (cell counts at DOMAINS 8 to 24),
 *Snoop throughput in the workload run* (the testbench's throughput figures before and after the

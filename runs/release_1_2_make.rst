@@ -4,9 +4,9 @@ Release 1.2 in one make
 The build is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``eafb2f7``
 (tag ``v1.2``) with ``build`` linked to a new, empty folder under ``/var/cache``, started
 2026-12-26 16:52:49 on 15 cores and 47 GB. It makes the release's sign-off runs release runs,
-as for releases 1.0.1 and 1.1. At 23:30, when this record was
-last written, the make had built both partitions and the top to GDS, given SIGNOFF PASS at the
-slice and the hub, and was running the top's sign-off. The project's checks and ``make
+as for releases 1.0.1 and 1.1. At 00:35 on 2026-12-27, when this
+record was last written, the make had built both partitions and the top to GDS and given
+SIGNOFF PASS at the slice, the hub and the top, and was running the project's checks. ``make
 handoff`` had not yet run in this build.
 
 The record runs of release 1.2 (runs: *Release 1.2 from the RTL*) came from stages run by their
@@ -71,7 +71,7 @@ Sign-off
 --------
 
 Each level's run is ``signoff run signoff/NAME.toml --release``, without ``--record``, within
-the make. By 23:30 the slice's and the hub's had ended.
+the make. All three had ended by 00:34.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +93,12 @@ the make. By 23:30 the slice's and the hub's had ended.
      - +3.1 ps
      - every figure of the report equal, bench and runtimes aside (port skew 43.8 ps, worst
        slew 310.5 ps, IR 0.43%); record check passed
+   * - qos_top
+     - SIGNOFF PASS, 30 checks, lock, levels and record among them (23:19 to 00:34)
+     - +93.4 ps
+     - +15.1 ps
+     - every figure of the report equal, bench and runtimes aside (port skew 8.5 ps, worst
+       slew 317.1 ps, IR 1.39%, branches 99.2%); record check passed
 
 The slice's run counts 28 checks, not 29 as in release 1.1's release runs, because its lock
 check found no locked copy of the limits where the clone lay and was marked not applicable.
@@ -103,6 +109,6 @@ after that and compare the lock themselves.
 Not run
 -------
 
-By 23:30 the top's sign-off run was under way, and ``make signoff-checks`` and ``make
-handoff`` had not run in this build. Release 1.2 stays
+By 00:35 ``make signoff-checks`` was under way within the make, and ``make handoff`` had not
+run in this build. Release 1.2 stays
 not signed off until they have run and passed.

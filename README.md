@@ -43,9 +43,9 @@ netlists (`make signoff-checks`), and `make handoff` wrote the hand-off views fr
 (runs: Release 1.2 from the RTL). One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
 `eafb2f7` with an empty build folder, started 2026-12-26 16:52, reproduced the record build
 stage by stage (every level's final DEF and netlist and the partitions' views byte for byte) and
-gave SIGNOFF PASS at `qos_slice` and `qos_hub` with every figure of the record runs; at the time
-of its record (23:30) the top's sign-off run was under way and the checks and the hand-off had
-not run in it (runs: Release 1.2 in one make).
+gave SIGNOFF PASS at `qos_slice`, `qos_hub` and `qos_top` with every figure of the record runs
+by 00:34 on 2026-12-27; at the time of its record the project's checks were under way and the
+hand-off had not run in it (runs: Release 1.2 in one make).
 
 **Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
 and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
