@@ -44,10 +44,17 @@ slice-rerun hub-rerun:
 # Views for the top: LEF and one Liberty file a corner, from the final database by default.
 # VIEW_SOURCE=3_place.odb or 4_cts.odb gives early views while the partition is still open.
 VIEW_SOURCE ?= 6_final.odb
+# The views are written to a folder of their own and copied into VIEW_DIR only where their content
+# changed, since the top's flow reads their dates: written again unchanged, they would rebuild the
+# top from synthesis, as a resumed make signoff did.
 VIEW_DIR ?= $(BUILD)/partitions
-flow_views = for corner in slow fast typ; do \
+VIEW_WRITTEN = $(BUILD)/views_written/$(1)
+flow_views = rm -rf $(VIEW_WRITTEN) && for corner in slow fast typ; do \
 	  $(call flow_make,$(1),$(FLOW_VARIANT)) run RUN_SCRIPT=flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) || exit 1; \
+	    VIEW_CORNER=$$corner VIEW_ODB=$(VIEW_SOURCE) VIEW_DIR=$(abspath $(VIEW_WRITTEN)) || exit 1; \
+	done && mkdir -p $(VIEW_DIR) && for file in $(VIEW_WRITTEN)/*; do \
+	  if cmp -s $$file $(VIEW_DIR)/$$(basename $$file); then echo "views: $$(basename $$file) unchanged"; \
+	  else cp $$file $(VIEW_DIR)/ && echo "views: $$(basename $$file) written"; fi; \
 	done
 .PHONY: slice-views hub-views
 slice-views:
