@@ -9,11 +9,13 @@ over. The behaviour at the ports is in the *Fiddlehead-QoS interface* and the
 design in the *Fiddlehead-QoS specification*.
 
 Every measured figure below names the run record in ``runs/`` that made it, by
-its title. Release 1.2 is not signed off, since no ``make signoff`` from a
-clean checkout of it has ended with SIGNOFF PASS at every level. Its record
-runs of the sign-off command on one build folder gave SIGNOFF PASS at every
-level, and flat timing closed across the levels in every mode on their
-netlists (*Release 1.2 from the RTL*). Its timing figures are under
+its title. Release 1.2 is signed off: ``make signoff`` with release runs on a
+clean checkout of its tag gave SIGNOFF PASS at every level, flat timing closed
+across the levels in every mode and the project's own checks passed, and the
+hand-off views come from that build (*Release 1.2 in one make*; the command ran
+twice in one build folder, the first run having been stopped during the checks
+by the end of the machine's session). The record runs of release 1.2 on
+another build folder gave the same figures (*Release 1.2 from the RTL*). Its timing figures are under
 *Closure* and its power and IR figures under *Power*. What is not measured or
 not recorded is said where it applies: the clock arrivals by level under
 *Clocks* and the scan capture cycles under *Scan*. Figures

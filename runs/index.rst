@@ -468,7 +468,7 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 152 of 760 windows)
      - 1,318.8 (sign-off, the top's own cells)
      - Release 1.2 from the RTL
-   * - slice, release 1.2 in one make from a clean clone of ``eafb2f7`` (2026-12-26)
+   * - slice, release 1.2 in one make from a clean clone of ``eafb2f7`` (2026-12-26 and 27)
      - final (GDS), SIGNOFF PASS (release run)
      - +77.2 (sign-off, SS)
      - 0
@@ -477,7 +477,7 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 36 of 117 windows)
      - 4,784.8 (sign-off)
      - Release 1.2 in one make
-   * - hub, release 1.2 in one make from a clean clone of ``eafb2f7``, swap ECO (2026-12-26)
+   * - hub, release 1.2 in one make from a clean clone of ``eafb2f7``, swap ECO (2026-12-26 and 27)
      - final (GDS), SIGNOFF PASS (release run), port skew 43.8 ps
      - +17.7 (sign-off, SS)
      - 0
@@ -486,7 +486,7 @@ produce that figure. The records beside this page give the cause, the fix and th
      - 0 (sign-off, 36 of 174 windows)
      - 8,476.7 (sign-off)
      - Release 1.2 in one make
-   * - top, release 1.2 in one make from a clean clone of ``eafb2f7`` (2026-12-26)
+   * - top, release 1.2 in one make from a clean clone of ``eafb2f7`` (2026-12-26 and 27)
      - final (GDS), SIGNOFF PASS (release run)
      - +93.4 (sign-off, SS)
      - 0
@@ -511,4 +511,5 @@ make*, *ECO with a new cell on the routed hub*, *Route cost of an ECO*, *Release
 ECO*, *Release 1.1 in one make* (release 1.0.1 and 1.1 from an empty folder, with their
 sign-off, checks and hand-off), *Release 1.2 from the RTL* (four RTL mends, their tests
 before and after, the new layout, the hub's skew swaps and the sign-off of every level) and
-*Release 1.2 in one make* (release 1.2 from an empty folder by one ``make signoff``).
+*Release 1.2 in one make* (release 1.2 by ``make signoff`` from a clean clone in two invocations
+in one build folder, with its sign-off, checks and hand-off).

@@ -30,22 +30,25 @@ fails on the RTL before it and passes now: the bench's rate periods and bucket w
 `egress` run), its `rst_n` sweep of a register read (in `reset_clk`), the reset entry check on
 the top's netlist (`make reset-entry`), and three `hresetn` pulse checks in `reset_hclk`.
 Commits after `v1.2` add a `reset_hclk` check of an access that waits behind one still pending
-from before an `hresetn` pulse, and mend the ECO stage's reading of marker reports, which no build
-of release 1.2 runs; the RTL and the layout flow are those of the release.
+from before an `hresetn` pulse, mend the ECO stage's reading of marker reports, which no build
+of release 1.2 runs, and copy the partitions' views into the views folder only where their
+content changed, so that views written again unchanged no longer rebuild the top; the RTL and
+what the layout flow builds are those of the release.
 
-**Release 1.2 is not signed off.** The design is signed off when one `make signoff` from a clean
-checkout gives SIGNOFF PASS at every level and the project's checks pass, and no such run of
-release 1.2 has ended. What stands is a set of record runs on one build folder, whose stages ran
-by their own targets: the sign-off command with `--record` on commit `85aadd8` gives **SIGNOFF
-PASS** at `qos_slice` (28 checks), `qos_hub` (28) and `qos_top` (29, levels among them), flat
-timing passes in every mode at SS and FF and the project's own checks pass on those runs'
-netlists (`make signoff-checks`), and `make handoff` wrote the hand-off views from that folder
-(runs: Release 1.2 from the RTL). One `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-`eafb2f7` with an empty build folder, started 2026-12-26 16:52, reproduced the record build
-stage by stage (every level's final DEF and netlist and the partitions' views byte for byte) and
-gave SIGNOFF PASS at `qos_slice`, `qos_hub` and `qos_top` with every figure of the record runs
-by 00:34 on 2026-12-27; at the time of its record the project's checks were under way and the
-hand-off had not run in it (runs: Release 1.2 in one make).
+Release 1.2 is signed off by `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+`eafb2f7` (runs: Release 1.2 in one make). Its release runs of the sign-off command give
+**SIGNOFF PASS** at `qos_slice` (29 checks), `qos_hub` (29) and `qos_top` (30, levels among
+them), each with its lock and record checks passing; flat timing passes in every mode at SS and
+FF, the project's own checks pass (`make signoff-checks`), and `make handoff` wrote the
+hand-off views from that build (61 files, PIN ORDER, BIST MAP and SCAN MAP PASS). The command
+ran twice in one build folder: the first invocation, from the empty folder on 2026-12-26 at
+16:52, built every level to GDS and gave SIGNOFF PASS at all three, and was stopped by the end
+of the machine's session during the project's checks; the second, the same command in the same
+folder (2026-12-27 00:51 to 04:13, exit status 0), found the partitions' flow stages up to date,
+ran the hub's swap ECO, both partitions' views and the top's flow again, and ran every sign-off
+run and check again. Every level's final DEF and netlist and both partitions' views are byte
+for byte those of the record runs of release 1.2 in another build folder, and every figure of
+the sign-off reports equals theirs (runs: Release 1.2 from the RTL).
 
 **Release 1.1** is commit `2ccb558` (tag `v1.1`). It makes the three STATUS flags of each slice
 and of the hub write-1-to-clear, as an ECO on the routed partitions of release 1.0.1 (runs:
@@ -83,8 +86,11 @@ sign-off and flat timing figures (runs: Release 1.1 in one make).
 
 The die is 370.224 x 198.18 um (73,371 um2), as placed and routed at the top.
 
-Release 1.2, the RTL of commit `85aadd8`, in one build folder from 2026-12-25 23:02 onward,
-by the record runs `signoff run ... --record` on that commit (runs: Release 1.2 from the RTL):
+Release 1.2, the RTL of commit `85aadd8`, by the record runs `signoff run ... --record` on that
+commit in one build folder from 2026-12-25 23:02 onward (runs: Release 1.2 from the RTL). The
+release runs (`signoff run ... --release`) in the release build of `eafb2f7` gave every figure
+below again, with SIGNOFF PASS at 29, 29 and 30 checks, the lock and record checks passing at
+each level (runs: Release 1.2 in one make):
 
 | level | stage reached | sign-off |
 |---|---|---|
@@ -93,7 +99,8 @@ by the record runs `signoff run ... --record` on that commit (runs: Release 1.2 
 | top | GDS, variant `base`, from synthesis at ten threads on both partitions' final views (2026-12-26 13:09 to 14:05; detailed route 35 min, 4,027 markers after the first pass and none after the fourth) | **SIGNOFF PASS** (`signoff run signoff/qos_top.toml --record`, 29 checks, levels among them): setup +93.4 ps (`cluster2_req_valid` into `u_slice2`), hold +15.1 ps, worst slew 317.1 ps, port skew 8.5 ps, clock slew 35.5 ps at TT, IR 1.39% (1.26% on VSS), DRC (152 of 760 windows, 2,923 s), LVS, bench, coverage 100% of lines and 99.2% of branches, mutants 28 of 30 and 19 of 20 |
 
 Flat timing on the three sign-off runs' netlists and extraction (`make flat-timing` within `make
-signoff-checks`, 2026-12-26 15:25 to 15:55): setup +63.7 ps at SS from `cluster2_req_valid` into
+signoff-checks`, 2026-12-26 15:25 to 15:55, and with the same figures in the release build of
+2026-12-27): setup +63.7 ps at SS from `cluster2_req_valid` into
 `u_slice2` and hold +3.1 ps at FF from the hub's `bist_write_q` to a staging SRAM's `wen_in`, in
 func and mbist; shift hold +36.8 ps at SS and +3.1 ps at FF. The same `make signoff-checks` gave
 RESET XCHECK PASS on the top's RTL, on the top's netlist with both partitions' and on each
@@ -123,11 +130,13 @@ same flow inputs at the same thread counts, stand for the release build.
 
 ## Known weaknesses
 
-- Release 1.2 is not signed off (see above). Its detailed routes are the longest stages: 3 h 52
-  min for the hub at ten threads alone and 4 h 18 min beside other runs (1 h 39 min in release
-  1.0.1's build), and 1 h 51 min to 2 h 13 min for the slice at four, from 21,703 and 9,391
-  markers after the first pass, so one `make signoff` takes about seven hours (an estimate from
-  the stage times). The cause of the slower routes was not traced.
+- Release 1.2's detailed routes are the longest stages: 3 h 52 min for the hub at ten threads
+  alone and 4 h 18 min beside other runs (1 h 39 min in release 1.0.1's build), and 1 h 51 min
+  to 2 h 13 min for the slice at four, from 21,703 and 9,391 markers after the first pass, so one
+  `make signoff` from an empty folder takes about seven hours (an estimate from the stage
+  times). No single invocation from an empty folder has run to its end: release 1.2's make
+  signoff ran in two invocations in one folder, the first stopped by the end of the machine's
+  session during the project's checks. The cause of the slower routes was not traced.
 - The hub's port skew holds through threshold swaps of ten clock gates in its swap ECO (43.8 ps
   against 55.55 ps); the tree builder's balance of gated branches, which put three gates of one
   queue behind a delay buffer, was not changed. The flat hold figure at FF is +3.1 ps, on the
@@ -214,7 +223,8 @@ same flow inputs at the same thread counts, stand for the release build.
 Every figure names the run that made it. Figures of releases 1.0.1 and 1.1 come from their RTL
 (frozen at commit `60fb170`, with release 1.1's patches), and those marked release 1.2 from the
 RTL of commit `85aadd8` in the build of 2026-12-25 23:02 onward, from its record runs of
-2026-12-26 (runs: Release 1.2 from the RTL); the testbench figures name the
+2026-12-26 (runs: Release 1.2 from the RTL), which the release runs of the release build of
+`eafb2f7` on 2026-12-27 gave again, figure for figure (runs: Release 1.2 in one make); the testbench figures name the
 commit of the testbench. "Placed" figures use estimated parasitics and ideal clocks, and every figure that
 includes an SRAM rests on its typical-only model and is an estimate.
 
@@ -253,8 +263,8 @@ models only, Debian's `rumur` package.
 | `make model` | the Murphi protocol models (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the surviving mutants, and with `-case` the changes each proof must reject |
 | `make doc` | the documents in `doc/` |
-| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2's invocation at `eafb2f7` reached the top's GDS after 6 h 26 min, its hub detailed route alone 4 h 18 min (runs: Release 1.2 in one make) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; it handed off release 1.2 on 2026-12-26 (61 files, 730 MB, PIN ORDER PASS at every level, BIST MAP PASS and SCAN MAP PASS) and, at `2ccb558`, release 1.1 |
+| `make signoff` | every level from RTL to GDS, the sign-off command at each level and the project's own checks; `SIGNOFF_FLAGS=--release` makes its sign-off runs release runs. Release 1.1 took 3 h 51 min in one invocation from an empty folder on 15 cores at `2ccb558`, its ECO included (runs: Release 1.1 in one make); release 1.2's first invocation at `eafb2f7` reached the top's GDS after 6 h 26 min, its hub detailed route alone 4 h 18 min, and was stopped during the checks by the end of the machine's session; the second in the same folder took 3 h 23 min, the top's flow, every sign-off run and the checks among it (runs: Release 1.2 in one make) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and the timed SDC of every level, with the pin orders, the BIST map and the scan chain map traced in the netlists, after `make signoff`, into `build/handoff`; it handed off release 1.2 from the release build on 2026-12-27 (61 files, 730 MB, PIN ORDER PASS at every level, BIST MAP PASS and SCAN MAP PASS; the same views as the record build's, time stamps aside) and, at `2ccb558`, release 1.1 |
 
 ## Layout of the repository
 
